@@ -47,6 +47,7 @@ module pcache_return_queue (
   line_t [PLACES-1:0]      place;
   logic  [PLACES-1:0]      place_valid;
   logic  [PLACES-1:0]      place_shift;
+  logic  [PLACES-1:0]      place_select;
   logic  [PLACES-1:0]      place_load;
   logic  [2:0]             reserved;
   logic  [2:0]             reserved_next;
@@ -83,6 +84,13 @@ module pcache_return_queue (
   assign place_shift = {1'b0, {(PLACES - 1){pop}} & place_valid[PLACES-1:1]};
   assign place_load = {PLACES{read_valid}} & {kept[PLACES-2:0], 1'b1} & ~kept;
 
+  // A place whose clock is enabled shifts exactly when the place above it is valid: places
+  // fill from the head, so a valid place above means this one is valid and kept, and takes
+  // no load. The data select therefore comes from the registered valid bits, and ret_pop
+  // reaches only the four clock gate enables and the valid register, not the 1,260 data
+  // multiplexers (the first routed bank missed setup by 31.6 ps on that fan-out at SS).
+  assign place_select = {1'b0, place_valid[PLACES-1:1]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       place_valid <= '0;
@@ -104,7 +112,7 @@ module pcache_return_queue (
 
     if (i < PLACES - 1) begin : shifting
       always_ff @(posedge place_clk) begin
-        stored <= place_shift[i] ? place[i + 1] : incoming;
+        stored <= place_select[i] ? place[i + 1] : incoming;
       end
     end else begin : last
       always_ff @(posedge place_clk) begin
