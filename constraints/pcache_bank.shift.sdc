@@ -73,6 +73,11 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 # the clocks are asynchronous and no chain mixes them. each crossing path is bounded to 1000 ps
 # as in functional mode, counted without clock latency, and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# scan enable also reaches the reg_clk flops of chain 8, which makes it a crossing there. The tester
+# switches it between shift bursts, half a shift period ahead of the next edge of either clock, as
+# it drives the scan inputs, so that path has the scan ports' 5000 ps rather than the 1000 ps of a
+# register crossing (a more specific -from than the clock bound above).
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
