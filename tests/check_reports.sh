@@ -53,6 +53,12 @@ expect clock_layers_good check_clock_layers clock_trunk_segments_off_layer 0 CLO
 expect reserved_tracks_bad check_reserved_tracks reserved_track_offenders 11
 expect reserved_tracks_good check_reserved_tracks reserved_track_offenders 0
 
+expect slvt_bad check_slvt slvt_failures 1
+expect slvt_good check_slvt slvt_failures 0
+
+expect channels_bad check_channels channel_failures 3
+expect channels_good check_channels channel_failures 0
+
 floorplan="CHECK_SETTINGS=tests/cases/floorplan.mk CHECK_SYNC=tests/cases/floorplan.sync"
 expect floorplan_bad check_floorplan floorplan_failures 6 $floorplan
 expect floorplan_good check_floorplan floorplan_failures 0 $floorplan
