@@ -50,3 +50,21 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# raw resets from the west edge, each into its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "asynchronous assertion, release through the synchronizer of the reset's own clock"
+
+# the top's register ring node: the only top logic that spans core_clk and reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.control", "u_ring_node.action_request", "u_ring_node.clear_acknowledge", "u_ring_node.copy_request", "u_ring_node.copy_acknowledge"]
+reason = "the control bit is static between writes; action requests and acknowledges are four-phase levels and the counter copy a two-phase toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot"]
+to = ["u_ring_node.counter_copy"]
+reason = "the core_clk snapshot is loaded when the copy request arrives and held until its acknowledge has passed the reg_clk synchronizer, which alone enables the copy's clock gate"

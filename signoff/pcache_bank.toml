@@ -43,3 +43,15 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 
 [power]
 workload = "test=workload"
+
+# register ring node: the only logic that spans core_clk and reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.control", "u_ring_node.action_request", "u_ring_node.clear_acknowledge", "u_ring_node.invalidate_action.invalidate_acknowledge", "u_ring_node.copy_request", "u_ring_node.copy_acknowledge"]
+reason = "the control bit is static between writes; action requests and acknowledges are four-phase levels and the counter copy a two-phase toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot"]
+to = ["u_ring_node.counter_copy"]
+reason = "the core_clk snapshot is loaded when the copy request arrives and held until its acknowledge has passed the reg_clk synchronizer, which alone enables the copy's clock gate"

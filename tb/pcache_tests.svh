@@ -419,6 +419,120 @@
     end
   endtask
 
+  // a full queue of requests waits on one fill, in each way of a set in turn
+  task automatic crowded_fills(int b, int s, int serial);
+    prim_t p[WAYS];
+    int    t[$];
+    foreach (p[w])
+      p[w] = prim_at(b, s, serial + w);
+
+    // the answer is held until every request has reached the bank
+    foreach (p[w]) begin
+      ring.held[p[w]] = 1'b1;
+      t.delete();
+      t.push_back(lock(0, 20 + w, p[w], 0));
+      for (int i = 1; i < MAX_OUTSTANDING; i++)
+        t.push_back(read(i % 2, 24 + i / 8, p[w], i % 8));
+      wait_ports();
+      cycles(40);
+      foreach (t[i])
+        if (model.ticket_done(t[i]))
+          fail($sformatf("bank %0d set %0d: %s returned before its fill", b, s,
+                         describe(model.ticket_request[t[i]])));
+      ring.release_prim(p[w]);
+      wait_all(t, 800, "one of 32 requests waiting on a fill");
+      if (fetches_of(p[w]) != 1)
+        fail($sformatf("bank %0d set %0d: %06h fetched %0d times for 32 requests", b, s, p[w], fetches_of(p[w])));
+    end
+
+    // with the waiters gone and the locks released, every way is a victim again
+    t.delete();
+    foreach (p[w])
+      t.push_back(unlock(w % 2, 20 + w, p[w], 0));
+    wait_all(t, 100, "release");
+    expect_free_ways(b, s, serial + WAYS);
+    wait_quiet(2000);
+  endtask
+
+  // victim waiters of two sets share a nearly full queue, after the list of one set has emptied
+  task automatic shared_lists(int b, int serial);
+    prim_t a[7];
+    prim_t c[6];
+    prim_t h;
+    int    t[$];
+    int    t_h[$];
+    int    t_a[2];
+    int    t_c[2];
+    int    t_lock;
+    for (int i = 0; i < 7; i++)
+      a[i] = prim_at(b, 2, serial + i);
+    for (int i = 0; i < 6; i++)
+      c[i] = prim_at(b, 6, serial + 8 + i);
+    h = prim_at(b, 4, serial + 16);
+    for (int i = 0; i < WAYS; i++) begin
+      t.push_back(lock(i % 2, 40, a[i], 0));
+      t.push_back(lock(i % 2, 41, c[i], 0));
+    end
+    wait_all(t, 600, "lock of a full set");
+
+    // 28 requests wait on a held fill and take the lowest queue slots
+    ring.held[h] = 1'b1;
+    for (int i = 0; i < 28; i++)
+      t_h.push_back(read(i % 2, 50 + i / 7, h, i % 8));
+    wait_ports();
+    cycles(20);
+
+    // a waiter passes through the list of set 2
+    t_lock = lock(0, 42, a[4], 0);
+    expect_waiting(t_lock, 40, "lock in a full set");
+    wait_ticket(unlock(1, 40, a[0], 0), 40, "release");
+    wait_ticket(t_lock, 400, "lock that waited for a way");
+
+    // two waiters in set 6, then one in set 2
+    t_c[0] = read(0, 43, c[4], 0);
+    wait_ports();
+    cycles(10);
+    t_c[1] = read(1, 44, c[5], 0);
+    wait_ports();
+    cycles(10);
+    t_a[0] = read(0, 45, a[5], 0);
+    wait_ports();
+    cycles(20);
+
+    // the fill waiters leave, and a second waiter of set 2 takes a low slot
+    ring.release_prim(h);
+    wait_all(t_h, 800, "one of 28 requests waiting on a fill");
+    t_a[1] = read(1, 46, a[6], 0);
+    wait_ports();
+    cycles(40);
+    foreach (t_c[i])
+      if (model.ticket_done(t_c[i]) || model.ticket_done(t_a[i]))
+        fail($sformatf("bank %0d: a request returned while every way of its set is locked", b));
+
+    // two releases in each set let its waiters in
+    void'(unlock(0, 41, c[0], 0));
+    void'(unlock(1, 41, c[1], 0));
+    wait_ticket(t_c[0], 400, "older waiter of set 6");
+    wait_ticket(t_c[1], 400, "younger waiter of set 6");
+    foreach (t_a[i])
+      if (model.ticket_done(t_a[i]))
+        fail($sformatf("bank %0d: a waiter of set 2 returned while every way of its set is locked", b));
+    void'(unlock(0, 40, a[1], 0));
+    void'(unlock(1, 40, a[2], 0));
+    wait_ticket(t_a[0], 400, "older waiter of set 2");
+    wait_ticket(t_a[1], 400, "younger waiter of set 2");
+    if (fetches_of(h) != 1 || fetches_of(c[4]) != 1 || fetches_of(c[5]) != 1 || fetches_of(a[5]) != 1 ||
+        fetches_of(a[6]) != 1)
+      fail($sformatf("bank %0d: primitives of waiters in two sets fetched %0d %0d %0d %0d %0d times, expected once",
+                     b, fetches_of(h), fetches_of(c[4]), fetches_of(c[5]), fetches_of(a[5]), fetches_of(a[6])));
+
+    void'(unlock(0, 40, a[3], 0));
+    void'(unlock(1, 42, a[4], 0));
+    void'(unlock(0, 41, c[2], 0));
+    void'(unlock(1, 41, c[3], 0));
+    wait_quiet(2000);
+  endtask
+
   // fill waiters and the queue limit
   task automatic test_replay();
     prim_t h;
@@ -546,6 +660,8 @@
                    model.ticket_return[t_h]));
 
     starvation();
+    crowded_fills(7, 3, 4800);
+    shared_lists(7, 4900);
     check_counters("after replay");
   endtask
 
@@ -670,6 +786,7 @@
     prim_t r;
     prim_t p;
     prim_t a[5];
+    prim_t full[$];
     int    t_p[$];
     int    t_q;
     cycle_limit = 40000;
@@ -760,6 +877,19 @@
     stop_traffic(8000);
     $display("invalidate: %0d requests, %0d fetches", model.requests_total, ring.fetches);
     check_counters("after invalidates under traffic");
+
+    // every entry of a bank holds a primitive with count zero, and one invalidate removes them all
+    for (int s = 0; s < SETS; s++)
+      for (int w = 0; w < WAYS; w++)
+        full.push_back(prim_at(6, s, 6400 + 8 * s + w));
+    warm(full, 0, 3000);
+    invalidate(6);
+    warm(full, 16, 3000);
+    foreach (full[i])
+      if (fetches_of(full[i]) != 2)
+        fail($sformatf("%06h fetched %0d times around an invalidate of its full bank, expected 2", full[i],
+                       fetches_of(full[i])));
+    check_counters("after an invalidate of a full bank");
   endtask
 
   // pulse core_rst_n with a request held on each port, then check the first cycle
