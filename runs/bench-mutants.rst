@@ -29,3 +29,26 @@ Number   Mutant                                                What the ports sh
 =======  ====================================================  ==============================================================================
 
 Mutant 9 is a weakness of the bench: only a crossing check with coinciding clock edges would catch it.
+
+Bank draw
+---------
+
+``signoff run signoff/pcache_bank.toml`` draws its own mutants from the bank's modules, tested by the same bench where the bank stands in the top.
+The first full sign-off run of the bank (run ``bank-route-first``) caught 25 of 30 and 17 of 20.
+Two new steps in the replay run (waiters of two sets sharing the miss queue's lists, and four ways of one set each with a full queue on one held fill) and one in the invalidate run (32 entries at count zero, each fetched again after the invalidate) raised that to 27 of 30 and 20 of 20, with the top's draw unchanged at 27 of 30 and 19 of 20 and coverage at 100%.
+
+=======  ===================================================  ==============================================================================
+Number   Mutant                                               Fate
+=======  ===================================================  ==============================================================================
+3        miss queue ``append_link`` stuck at 1                caught by the replay run (a set-6 waiter never returns)
+24       way 3's waiter count bit 4 stuck at 0                caught by the replay run (the fourth lock into the set never returns)
+96       no link written from queue slot 30 (control draw)    caught by the replay run
+102,107  the invalidate misses one entry (control draw)       caught by the invalidate run (a primitive fetched once instead of twice)
+4        bank ring node ``copy_request`` stuck at 0           survives; the same fault as the top's mutant 9
+12       ``set_select[7]`` stuck at 1 in the hit detection    survives; as mutant 93 of the top's draw, a match in set 7 already implies the set
+14       ``candidate_valid`` stuck at 1 in the replay take    survives; proved equivalent in one run and undecided in another
+=======  ===================================================  ==============================================================================
+
+For mutants 4, 12 and 14 a copy of the bench that hashes every output at every clock edge gave the same hashes in all twelve runs with the mutant on and off.
+For mutant 4, a separate simulation of the ring node alone with its own reading of the mutant gave counter copies one ``reg_clk`` cycle old against three for the unmutated node, both within the interface's allowance, so no port check can tell them apart in a zero-delay simulation.
+That reading of how the tool applies the mutant was not confirmed against the tool's mutated netlist.
