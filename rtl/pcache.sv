@@ -115,6 +115,12 @@ module pcache #(
   logic [NUM_BANKS:0][3:0]   ring_hop;
   logic [NUM_BANKS:0][3:0]   ring_addr;
   logic [NUM_BANKS:0][31:0]  ring_data;
+  logic                      ring_entry_ready;
+  logic                      ring_exit_valid;
+  logic                      ring_exit_write;
+  logic [3:0]                ring_exit_hop;
+  logic [3:0]                ring_exit_addr;
+  logic [31:0]               ring_exit_data;
 
   logic [1:0]      request_increment;
   logic [1:0]      fetch_increment;
@@ -352,14 +358,23 @@ module pcache #(
   );
 
   // ready and output valid are reset from the first reset stage to change
-  // in the same cycle as the ring nodes enter and leave reset
+  // in the same cycle as the ring nodes enter and leave reset. The registers
+  // are named apart from the ports, because a register that shares its name
+  // with the port it drives loses its net's parasitics in the SPEF reader.
   always_ff @(posedge reg_clk) begin
-    reg_ring_in_ready <= reg_rst_stage1_n;
-    reg_ring_out_valid <= reg_rst_stage1_n & ring_valid[NUM_BANKS];
-    reg_ring_out_write <= ring_write[NUM_BANKS];
-    reg_ring_out_hop <= ring_hop[NUM_BANKS];
-    reg_ring_out_addr <= ring_addr[NUM_BANKS];
-    reg_ring_out_data <= ring_data[NUM_BANKS];
+    ring_entry_ready <= reg_rst_stage1_n;
+    ring_exit_valid <= reg_rst_stage1_n & ring_valid[NUM_BANKS];
+    ring_exit_write <= ring_write[NUM_BANKS];
+    ring_exit_hop <= ring_hop[NUM_BANKS];
+    ring_exit_addr <= ring_addr[NUM_BANKS];
+    ring_exit_data <= ring_data[NUM_BANKS];
   end
+
+  assign reg_ring_in_ready = ring_entry_ready;
+  assign reg_ring_out_valid = ring_exit_valid;
+  assign reg_ring_out_write = ring_exit_write;
+  assign reg_ring_out_hop = ring_exit_hop;
+  assign reg_ring_out_addr = ring_exit_addr;
+  assign reg_ring_out_data = ring_exit_data;
 
 endmodule
