@@ -44,3 +44,4 @@ model:
 signoff: bank-final-report bank-gds top-final-report top-gds own-checks own-check-cases
 	$(SIGNOFF) run signoff/pcache_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache_bank
 	$(SIGNOFF) run signoff/pcache.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache
+	$(MAKE) flat-timing flat-timing-case
