@@ -78,10 +78,11 @@ if {$corner ne "SS"} {
 }
 
 # abstract
-# every layer that the bank uses is covered over the whole outline, except the pins from the
-# signal pin layer upwards: the M5 signal pins on the port edge and the M6 supply pins. Each of
-# those keeps its spacing clear, so the top can reach it along its own layer or with a via
-# from above, and the top's supply vias land on the pins, not in an obstruction.
+# every layer that the bank uses is covered over the whole outline, except its supply pins from
+# the signal pin layer upwards (the M6 straps). Each of those keeps its spacing clear, so the
+# top's supply vias land on the pins and not in an obstruction. The M5 signal pins on the port
+# edge stay under the cover: the detailed router reaches every one of them there, while cut-outs
+# around them left some pins with no access point (DRT-0073).
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
@@ -112,6 +113,9 @@ proc add_opening {layer box} {
     [expr {min($right, [$box xMax] + $clear)}] [expr {min($top, [$box yMax] + $clear)}]]
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       add_opening [$box getTechLayer] $box

@@ -18,7 +18,9 @@ close $channel
 # clock nets above the leaf buffers (the router's non-leaf clock nets) stay on M6 and M7. The
 # chip's M7 tracks are left out of the router's grid and covered by obstructions since the floorplan.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(LAYER_ADJUSTMENT)
+foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # long nets on the critical paths (the bank scan outputs that cross the spine to the west edge)
 # took M2 at first; marked critical, they are routed first and on the upper layers
@@ -52,6 +54,12 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 \
+  > $report_dir/grt_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $report_dir/grt_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 \
+  >> $report_dir/grt_endpoints.rpt
 
 # clock guides
 # The global router left clock nets above the leaf buffers partly on M2 to M5 in spite of the

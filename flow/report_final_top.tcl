@@ -22,17 +22,17 @@ read_sdc $::env(SDC_FILE)
 
 # setup at the slow corner, hold at both
 set prefix $report_dir/final_$mode
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > ${prefix}_setup.rpt
 foreach corner {slow fast} {
-  report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > ${prefix}_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
 
 proc slack_ps {side corner} {
-  set worst [sta::worst_slack_corner [sta::find_corner $corner] $side]
-  set total [sta::total_negative_slack_corner_cmd [sta::find_corner $corner] $side]
+  set worst [sta::worst_slack_scene [sta::find_scene $corner] $side]
+  set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
   return [list [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
 }
 
@@ -71,9 +71,9 @@ proc view_insertion {lib_file pin_name} {
 
 set arrivals [::clock_arrival::latencies [list pcache_bank]]
 set port_registers [dict create]
-foreach port [get_ports -quiet *] {
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set name [get_full_name $port]
-  if {[sta::is_clock_src [sta::get_port_pin_error port $port]] || $name in {scan_en core_rst_n reg_rst_n}} {
+  if {$name in {scan_en core_rst_n reg_rst_n}} {
     continue
   }
   if {[get_property $port direction] eq "input"} {

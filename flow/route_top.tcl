@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $build_dir/10_grt.odb
 
 # the guides of the global route are kept in the database
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 set channel [open $report_dir/route_violations.txt w]
 puts $channel "detailed route violations [drt::detailed_route_num_drvs]"
 close $channel
