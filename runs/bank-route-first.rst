@@ -48,4 +48,27 @@ They lie on the nets from the root buffer to the register tree and on the nets b
 The requirement allows only M5 and M6 on those nets apart from pin access, so the router must be held to those layers for every net above the leaves, gated branches included.
 
 Utilization rose from 52.1% at placement to 58.7% after the tree, hold repair and setup repair, and SLVT from 0.1% to 4.3%.
-Not run on this database: the decks (DRC and LVS), equivalence, gate-level simulation and the flat timing of the two levels.
+
+Full sign-off run
+-----------------
+
+A full ``signoff run signoff/pcache_bank.toml`` (every check, 4 cores, 29 minutes) was then made on the same database and GDS, with the RTL, bench and constraints of commit ``d1a7e29``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL pcache_bank (not signed off): 23 passed; failed: mutants, crossings, record;
+     open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+======================================  ==================================================  ========
+Check                                   Figure                                              Verdict
+======================================  ==================================================  ========
+drc, lvs                                no markers; every pin traced                        PASS
+equiv, rtl, gatesim, bench, coverage    netlists equal, 24 gate-level runs pass             PASS
+crossings                               135 crossings in the ring node, none listed         FAIL
+mutants                                 25 of 30 caught (bar 85%), control draw passes      FAIL
+record                                  no row in ``runs/signoff.csv`` yet                  FAIL
+slack, electrical                       as above                                            OPEN
+======================================  ==================================================  ========
+
+The crossings are the ring node's synchronizers and its counter snapshot, which the configuration did not list yet.
+The bank's own mutant draw differs from the top's; its survivors (miss-queue append link, counter copy request, set select of the hit detection, replay candidate, waiter count) each need a sharper check in the bench.
