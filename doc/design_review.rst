@@ -8,7 +8,7 @@ Every fix is part of the two specifications, and no target was relaxed.
 
 A serious fault loses, corrupts or deadlocks requests, or breaks a manufacturability rule.
 A minor fault has a narrower effect or a simple remedy.
-Testbench runs are those of the block specification, section Verification plan, and flow runs that do not exist yet name the stage that produces them.
+Testbench runs are those of the block specification, section Verification plan, and flow runs are recorded under ``runs/``.
 
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | ID   | Failing case                                 | Severity | Fix or reason for none                   | Covering test or run         |
@@ -50,12 +50,12 @@ Testbench runs are those of the block specification, section Verification plan, 
 |      | beats fill it.                               |          | that is not waiting for a fill is        | answer)                      |
 |      |                                              |          | dropped.                                 |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| DR6  | Reserved M7 tracks repeat every 0.192 um. A  | serious  | M7 power as single 0.032 um wires on     | top routed GDS:              |
-|      | strap over two free tracks (0.096 um) is not |          | free tracks under stacked V6 and V7      | reserved-track report and    |
-|      | a legal M7 width, and any M7 shape wider     |          | cuts, and M7 clock wires on the default  | DRC, and the top's IR check  |
-|      | than 0.033 um needs 0.072 um of spacing, so  |          | rule.                                    | (top routing stage, not yet  |
-|      | no wide power strap and no double-spacing    |          |                                          | reached)                     |
-|      | clock rule fits between two reserved tracks. |          |                                          |                              |
+| DR6  | Reserved M7 tracks repeat every 0.192 um. A  | serious  | M7 power as single 0.032 um wires on     | run ``top-route-first``:     |
+|      | strap over two free tracks (0.096 um) is not |          | free tracks under stacked V6 and V7      | reserved-track report (0     |
+|      | a legal M7 width, and any M7 shape wider     |          | cuts, and M7 clock wires on the default  | offenders) and sign-off DRC  |
+|      | than 0.033 um needs 0.072 um of spacing, so  |          | rule.                                    | (pass); the top's IR check   |
+|      | no wide power strap and no double-spacing    |          |                                          | did not run there and is     |
+|      | clock rule fits between two reserved tracks. |          |                                          | still open                   |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | DR7  | A counter clear written as 1 and then 0 in   | minor    | Actions cross as events with a readable  | ``+test=ring`` (back-to-back |
 |      | consecutive ring words can be missed by a    |          | busy bit, now the four-phase handshake   | clear and invalidate writes) |
@@ -73,21 +73,21 @@ Testbench runs are those of the block specification, section Verification plan, 
 |      | and the return path has no place reserved    |          |                                          |                              |
 |      | for it.                                      |          |                                          |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| DR10 | About 35,000 flops in chains of about 500    | minor    | The scan port width is set from the      | scan shift simulation        |
-|      | need about 70 chains, not the 16 that the    |          | trial netlist (79 chains at the          | through every chain (after   |
-|      | scan port width allowed.                     |          | estimate).                               | scan insertion of the trial  |
-|      |                                              |          |                                          | netlist)                     |
+| DR10 | About 35,000 flops in chains of about 500    | minor    | The scan port width is set from the      | ``make scan-shift`` and      |
+|      | need about 70 chains, not the 16 that the    |          | trial netlist (79 chains at the          | ``make scan-shift-top``      |
+|      | scan port width allowed.                     |          | estimate).                               | (every chain of the stitched |
+|      |                                              |          |                                          | bank and top)                |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | DR11 | The register-ring input has no ready, so     | minor    | ``reg_rst_n`` resets the register ring   | ``+test=reg_reset``          |
 |      | words sent during ``reg_rst_n`` are lost.    |          | as a whole, and the ring master sends    |                              |
 |      |                                              |          | nothing while it is asserted. Extended   |                              |
 |      |                                              |          | by R4.                                   |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| DR12 | An 88 by 130 um bank with 3,000 um² of cells | minor    | First-cut bank 80 by 130 um (48.5% at    | utilization and              |
-|      | is at 41.5% utilization, well under the 52%  |          | the estimate) and port column about 80   | channel-width scripts on the |
-|      | target, and a bank narrowed to 52% moves the |          | um. The outline is set again at RTL      | placed bank and top (RTL     |
-|      | block off 1.3 to 1 unless another part of    |          | freeze from measured cell area, with the | freeze)                      |
-|      | the outline changes.                         |          | port column holding the block at 1.3 to  |                              |
+| DR12 | An 88 by 130 um bank with 3,000 um² of cells | minor    | First-cut bank 80 by 130 um (48.5% at    | ``make bank-floorplan-check``|
+|      | is at 41.5% utilization, well under the 52%  |          | the estimate) and port column about 80   | (utilization) and the        |
+|      | target, and a bank narrowed to 52% moves the |          | um. The outline is set again at RTL      | channel check in the top's   |
+|      | block off 1.3 to 1 unless another part of    |          | freeze from measured cell area, with the | final report; the outline at |
+|      | the outline changes.                         |          | port column holding the block at 1.3 to  | RTL freeze is in the README  |
 |      |                                              |          | 1.                                       |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | R1   | Set S holds A to D, each locked by a         | serious  | While a set has a victim waiter, a lock  | ``+test=replay``,            |
