@@ -31,6 +31,11 @@ remove_buffers
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# a level's own moves before repair
+if {[info exists ::env(PLACE_MOVES)]} {
+  source $::env(PLACE_MOVES)
+}
+
 estimate_parasitics -placement
 repair_design
 
