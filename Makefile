@@ -40,8 +40,17 @@ check-reports:
 model:
 	$(MAKE) -C model
 
-# every level from a clean checkout to GDS, then the sign-off command and the own checks
-signoff: bank-final-report bank-gds top-final-report top-gds own-checks own-check-cases
-	$(SIGNOFF) run signoff/pcache_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache_bank
-	$(SIGNOFF) run signoff/pcache.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache
-	$(MAKE) flat-timing flat-timing-case
+# every level from a clean checkout to GDS, then the sign-off command and the own checks. The bank
+# is finished first, so the top is built against the views of the routed bank. A failing report or
+# check does not stop the later ones, and the target fails at the end if any failed.
+signoff:
+	$(MAKE) bank-gds
+	$(MAKE) top-gds
+	@failed=""; \
+	for target in bank-final-report top-final-report own-checks own-check-cases; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	$(SIGNOFF) run signoff/pcache_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache_bank || failed="$$failed pcache_bank"; \
+	$(SIGNOFF) run signoff/pcache.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache || failed="$$failed pcache"; \
+	$(MAKE) flat-timing flat-timing-case || failed="$$failed flat-timing"; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
