@@ -63,10 +63,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # scan ports
 # No scan data moves in this mode: the tester drives the chain inputs and reads the chain outputs only while
 # scan_en is high, and the shift constraints time them there at 100 MHz. The chain ends still reach registers,
-# so they stay timed on the clock of their chain, with no outside budget (0 ps), and the outputs keep the
-# whole cycle for the wire from the far banks to the west edge (the first routed top missed a 450 ps budget
-# there by up to 106 ps). Chains come in groups of nine, one group for each bank and then the top's own, and
-# the last chain of each group shifts on reg_clk.
+# so they stay timed on the clock of their chain with a token 50 ps outside, and the outputs keep most of the
+# cycle for the wire from the far banks to the west edge (the first routed top missed a 450 ps budget there by
+# up to 106 ps). Chains come in groups of nine, one group for each bank and then the top's own, and the last
+# chain of each group shifts on reg_clk.
 set chains [llength [get_ports scan_in*]]
 set core_scan_in {}
 set core_scan_out {}
@@ -81,13 +81,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend core_scan_out [get_ports scan_out\[$chain\]]
   }
 }
-set_input_delay {*}$core_outside -max 0 $core_scan_in
+set_input_delay {*}$core_outside -max 50 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -max 50 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ring_outside -max 0 $ring_scan_in
+set_input_delay {*}$ring_outside -max 50 $ring_scan_in
 set_input_delay {*}$ring_outside -min 0 $ring_scan_in
-set_output_delay {*}$ring_outside -max 0 $ring_scan_out
+set_output_delay {*}$ring_outside -max 50 $ring_scan_out
 set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
 # asynchronous resets

@@ -34,12 +34,12 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 workload = "test=workload"
 
 # ports that the locked budgets leave out: scan, resets and clocks in func, every port in shift.
-# In func the scan ports carry no data and have no outside budget (see the functional constraints).
+# In func the scan ports carry no data and have a token outside budget (see the functional constraints).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
