@@ -4,39 +4,62 @@ worsted-pcache is the pixel-launch parameter cache of one GPU shader engine.
 It takes two attribute requests per cycle from the wave launcher, keeps locked primitives in eight hardened banks of six 256x64 SRAMs each, fetches missing primitives over the primitive ring, and returns two 384-bit attribute lines per cycle to the interpolators.
 It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top level `pcache` around eight copies of the bank `pcache_bank`.
 
-<img src="runs/images/bank-routed.png" width="240" alt="routed bank">
+<img src="runs/images/bank-routed-second.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-first.png" width="400" alt="routed top">
 
-The picture shows the routed bank of run `bank-route-first` (two columns of three SRAMs, the logic channel between them, the port edge at the bottom).
+The pictures show the routed bank of run `bank-route-second` (two columns of three SRAMs, the logic channel between them, the port edge at the bottom) and the routed top of run `top-route-first` (eight banks in two rows, the spine between them, the port column on the east edge).
 
 ## Targets and results
+
+The bank is signed off: `signoff run signoff/pcache_bank.toml` gives SIGNOFF PASS on run `bank-route-second`.
+The top is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit latency, uncontended | at most 9 cycles | 8 cycles | bench `+test=latency` |
 | Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | bench `+test=workload` |
-| Bank setup slack at SS, routed | 0 ps | -31.6 ps func, -272 ps shift | `bank-route-first` |
-| Bank hold slack at SS and FF, routed | 0 ps | +18.4 / +2.1 ps func, -6.5 ps shift at FF | `bank-route-first` |
-| Top setup slack at SS, placed | 0 ps | -9.1 ps (bank scan outputs to the west edge) | `top-place-second` |
-| Bank utilization at RTL freeze | 52% | 52.1% placed (58.7% routed) | `bank-place-85x137` |
-| Channels between banks | at most 12 um | 11.96 um | `top-place-first` |
-| SLVT share | at most 28% | 4.3% (bank, routed), 0.1% (top, placed) | `bank-route-first`, `top-place-second` |
-| Clock skew, bank alone | at most 100 ps across the hierarchy | 39 ps (signoff), 45 ps spread at SS | `bank-route-first` |
-| Clock insertion | at most 595 ps | 213 ps mean in the bank alone; 507 to 530 ps group means at the top before routing | `bank-route-first`, `top-cts-first` |
-| Static IR drop | 0.8% bank, 1.2% top | 0.418% bank; top not run | `bank-route-first` |
-| Padding violations | 0 | 0 (bank routed, top placed) | `bank-route-first`, `top-place-first` |
-| Reserved M7 track offenders | 0 | 0 (bank routed, top placed) | `bank-route-first`, `top-place-first` |
-| Clock trunk segments off their layers | 0 | 127 (bank routed); top not routed | `bank-route-first` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
-| Line and branch coverage | 90% | 100%, 100% | signoff coverage |
-| Sign-off | SIGNOFF PASS at both levels | not signed off | |
+| Bank setup slack, routed | 0 ps | +16.3 ps func SS, +866.5 ps shift SS | `bank-route-second` |
+| Bank hold slack, routed | 0 ps | +2.3 ps at FF, +16.3 ps at SS | `bank-route-second` |
+| Top setup slack, routed | 0 ps | -176.3 ps func SS (miss arbiter) | `top-route-first` |
+| Top hold slack, routed | 0 ps | -19.2 ps at TT, -18.3 ps at FF | `top-route-first` |
+| Bank utilization at RTL freeze | 52% | 52.7% placed (59.0% routed); outline moved to 52.0% at the freeze | `bank-route-second` |
+| Channels between banks | at most 12 um | 11.96 um | `top-route-first` |
+| SLVT share | at most 28% | 7.2% bank, 1.0% top | `bank-route-second`, `top-route-first` |
+| Core clock skew across the hierarchy | at most 100 ps | 77.7 ps at SS, flat | `top-route-first` with `bank-route-first` |
+| Core clock insertion across the hierarchy | at most 595 ps at SS | 575.6 ps (midway between early and late; 613.2 ps late) | `top-route-first` with `bank-route-first` |
+| Static IR drop | 0.8% bank, 1.2% top | 0.403% bank; top not measured | `bank-route-second` |
+| Padding violations | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-first` |
+| Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-first` |
+| Clock trunk segments off their layers | 0 | 86 bank, 711 top | `bank-route-second`, `top-route-first` |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
+| Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-second` |
+| Line and branch coverage | 90% | 100%, 100% | `make test` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS; top FAIL | `bank-route-second`, `top-route-first` |
 
-Runs are described in `runs/runs.rst`, with the commit that made each.
-The bank was routed with the scripts of commit `e92e472`; the top has a clock tree but is not routed.
-
-The design is not signed off.
-The top level is not yet routed, so its sign-off, the flat timing across the hierarchy, the skew and insertion at the top's sinks and the top's IR drop have not been measured.
-Open items stand in `signoff/pending` with their figures, and the run records are in `runs/`.
+Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
+Open items stand in `signoff/pending` with their figures.
+
+The sign-off command does not time the two levels together, so `make flat-timing` links both final netlists with each level's extracted parasitics and measures slack, skew and insertion over every register and SRAM clock pin.
+It, the scan shift through every chain, the four-state simulation after reset and the three manufacturability reports are the project's own checks, each seen to fail on a bad input (`make own-check-cases`, `make check-reports`, `make flat-timing-case`).
+
+## RTL freeze
+
+The RTL is frozen from the commit that adds this section.
+From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+At the freeze the outline was set again from the measured cell area, and the floorplan settings in `flow/Makefile.flow` and `flow/Makefile.top` moved to it.
+The runs recorded so far used the earlier outline (bank 85 x 137.16 um, block 460.03 x 352.62 um).
+
+| Item | Value |
+|---|---|
+| Bank standard-cell area after placement | 3,897.0 um² (run `bank-route-second`) |
+| Bank SRAM area | 4,213.4 um² |
+| Bank core at 52% utilization | 11,707.6 um², 85.698 x 136.62 um (506 rows) |
+| Bank outline | 85.7 x 137.16 um |
+| Bank pitch on the chip's M7 period, channel | 97.536 um, 11.836 um |
+| Port column | 76 um |
+| Block outline | 458.46 x 352.62 um, 1.300 to 1 |
+| Die area | 161,662 um² |
 
 ## Use
 
@@ -48,8 +71,10 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `make test` | the CI sequence: lock, design, bench, coverage and mutants on the RTL, the bank flow to stitched placement with its early sign-off and floorplan check, the top's early sign-off on its netlist, and the check scripts' own cases |
 | `make bank-place`, `make top-place` | one level through placement |
 | `make bank-final-report`, `make bank-gds` | the bank through routing to its GDS and final reports |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` at both levels and the own checks; the top's routing stages have not yet completed a run |
+| `make signoff` | the bank, then the top, from a clean checkout to GDS, their final reports, `signoff` at both levels and every own check |
+| `make flat-timing` | timing, skew and insertion of the two levels together, after the sign-off runs |
 | `make own-checks` | scan shift through every chain of both levels and the four-state simulation |
+| `make own-check-cases` | the own checks on their bad inputs |
 | `make model` | the Murphi models of the protocol and the bank pipeline |
 | `make check-reports` | the project's own checks on their good and bad cases |
 
@@ -62,7 +87,7 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD stage scripts and their make fragments |
-| `scripts/` | the project's own checks (padding, clock layers, reserved tracks, floorplan and scan) |
+| `scripts/` | the project's own checks (padding, clock layers, reserved tracks, SLVT share, channels, floorplan and scan, flat timing, four-state and scan shift simulations) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | the bank's design description (the top's is `design.json`) |
 | `doc/` | specification, interface specification, design review |
