@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run that decided something, newest last.
-The bank's runs used the flow of the commit that follows them in the history: ``56a864c`` for placement and ``e92e472`` for routing.
+The first runs used the flow of the commit that follows them in the history (``56a864c`` for the bank's placement, ``e92e472`` for its first routing); each record from ``top-route-first`` on names its commits.
+WNS and hold are the flow's final report at SS and FF, and a sign-off verdict is that of a full ``signoff run`` on the same layout.
 Slack figures are at the slow corner (SS) with 5% derates on cells and nets, 10% on the SRAMs, and 30 ps setup uncertainty.
 Before the clock tree, clocks are ideal and hold is shown against the 8 ps hold uncertainty only.
 Figures through the SRAMs rest on their typical-only view and are estimates.
@@ -16,4 +17,17 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``top-place-second``        top         stitched placement  -9.1       -11.6      -8.1      n/a       n/a    460.0 x 352.6 um              top-place-second
 ``bank-route-first``        bank        routed, GDS         -31.6      -772.6     +2.1      0         0      58.7% util., 26,948 cells     bank-route-first
 ``top-cts-first``           top         clock tree          n/a        n/a        n/a       running   n/a    insertion 507 to 530 ps       top-cts-first
+``top-route-first``         top         routed, GDS         -176.3     -1729.6    -18.3     0         0      460.03 x 352.62 um            top-route-first
+``bank-route-second``       bank        routed, GDS         +15.0      0.0        +2.3      0         0      59.0% util., 26,835 cells     bank-route-second
+``top-route-second``        top         routed, GDS         -15.6      -60.1      -17.2     0         0      460.03 x 352.62 um            top-route-second
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
+
+=====================  ==============================================================  ===================
+Sign-off run           Verdict                                                         Record
+=====================  ==============================================================  ===================
+``bank-route-first``   FAIL: mutants, crossings, record; open: slack, electrical        bank-route-first
+``top-route-first``    FAIL: crossings, power, ir, parasitics, slack, electrical,      top-route-first
+                       levels, record
+``bank-route-second``  PASS, 27 checks                                                  bank-route-second
+``top-route-second``   TOP2_VERDICT                                                     top-route-second
+=====================  ==============================================================  ===================

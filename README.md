@@ -4,9 +4,9 @@ worsted-pcache is the pixel-launch parameter cache of one GPU shader engine.
 It takes two attribute requests per cycle from the wave launcher, keeps locked primitives in eight hardened banks of six 256x64 SRAMs each, fetches missing primitives over the primitive ring, and returns two 384-bit attribute lines per cycle to the interpolators.
 It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top level `pcache` around eight copies of the bank `pcache_bank`.
 
-<img src="runs/images/bank-routed-second.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-first.png" width="400" alt="routed top">
+<img src="runs/images/bank-routed-second.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-second.png" width="400" alt="routed top">
 
-The pictures show the routed bank of run `bank-route-second` (two columns of three SRAMs, the logic channel between them, the port edge at the bottom) and the routed top of run `top-route-first` (eight banks in two rows, the spine between them, the port column on the east edge).
+The pictures show the routed bank of run `bank-route-second` (two columns of three SRAMs, the logic channel between them, the port edge at the bottom) and the routed top of run `top-route-second` (eight banks in two rows, the spine between them, the port column on the east edge).
 
 ## Targets and results
 
@@ -19,17 +19,17 @@ The top is not signed off.
 | Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | bench `+test=workload` |
 | Bank setup slack, routed | 0 ps | +16.3 ps func SS, +866.5 ps shift SS | `bank-route-second` |
 | Bank hold slack, routed | 0 ps | +2.3 ps at FF, +16.3 ps at SS | `bank-route-second` |
-| Top setup slack, routed | 0 ps | -176.3 ps func SS (miss arbiter) | `top-route-first` |
-| Top hold slack, routed | 0 ps | -19.2 ps at TT, -18.3 ps at FF | `top-route-first` |
+| Top setup slack, routed | 0 ps | -15.6 ps func SS with the bank's view, -42.5 ps flat (request lane into bank 4) | `top-route-second` |
+| Top hold slack, routed | 0 ps | -17.2 ps at FF, -28.3 ps flat at SS (a request input) | `top-route-second` |
 | Bank utilization at RTL freeze | 52% | 52.7% placed (59.0% routed); outline moved to 52.0% at the freeze | `bank-route-second` |
-| Channels between banks | at most 12 um | 11.96 um | `top-route-first` |
-| SLVT share | at most 28% | 7.2% bank, 1.0% top | `bank-route-second`, `top-route-first` |
-| Core clock skew across the hierarchy | at most 100 ps | 77.7 ps at SS, flat | `top-route-first` with `bank-route-first` |
-| Core clock insertion across the hierarchy | at most 595 ps at SS | 575.6 ps (midway between early and late; 613.2 ps late) | `top-route-first` with `bank-route-first` |
+| Channels between banks | at most 12 um | 11.96 um (11.836 um at the frozen outline) | `top-route-second` |
+| SLVT share | at most 28% | 7.2% bank, 1.2% top | `bank-route-second`, `top-route-second` |
+| Core clock skew across the hierarchy | at most 100 ps | 95.8 ps at SS, 69.9 ps at FF, flat | `top-route-second` with `bank-route-second` |
+| Core clock insertion across the hierarchy | at most 595 ps at SS | 651.0 ps (midway between early and late; 575.6 ps in `top-route-first`) | `top-route-second` with `bank-route-second` |
 | Static IR drop | 0.8% bank, 1.2% top | 0.403% bank; top not measured | `bank-route-second` |
-| Padding violations | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-first` |
-| Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-first` |
-| Clock trunk segments off their layers | 0 | 86 bank, 711 top | `bank-route-second`, `top-route-first` |
+| Padding violations | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-second` |
+| Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-second` |
+| Clock trunk segments off their layers | 0 | 86 bank, 593 top | `bank-route-second`, `top-route-second` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-second` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
