@@ -26,14 +26,14 @@ The top is not signed off.
 | SLVT share | at most 28% | 7.2% bank, 1.2% top | `bank-route-second`, `top-route-second` |
 | Core clock skew across the hierarchy | at most 100 ps | 95.8 ps at SS, 69.9 ps at FF, flat | `top-route-second` with `bank-route-second` |
 | Core clock insertion across the hierarchy | at most 595 ps at SS | 651.0 ps (midway between early and late; 575.6 ps in `top-route-first`) | `top-route-second` with `bank-route-second` |
-| Static IR drop | 0.8% bank, 1.2% top | 0.403% bank; top not measured | `bank-route-second` |
+| Static IR drop | 0.8% bank, 1.2% top | 0.403% bank; 1.93% top (VDD, worst inside bank 5) | `bank-route-second`, `top-route-second` |
 | Padding violations | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-second` |
 | Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-second` |
 | Clock trunk segments off their layers | 0 | 86 bank, 593 top | `bank-route-second`, `top-route-second` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-second` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
-| Sign-off | SIGNOFF PASS at both levels | bank PASS; top FAIL | `bank-route-second`, `top-route-first` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS; top FAIL (full run on the first routed top; timing and layout groups on the second) | `bank-route-second`, `top-route-first`, `top-route-second` |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
