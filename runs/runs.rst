@@ -29,5 +29,5 @@ Sign-off run           Verdict                                                  
 ``top-route-first``    FAIL: crossings, power, ir, parasitics, slack, electrical,      top-route-first
                        levels, record
 ``bank-route-second``  PASS, 27 checks                                                  bank-route-second
-``top-route-second``   timing and layout groups only, see the record                   top-route-second
+``top-route-second``   timing and layout groups: FAIL: ir, slack, electrical             top-route-second
 =====================  ==============================================================  ===================

@@ -69,7 +69,11 @@ The flat setup miss crosses into bank 4 from a request lane of the port column a
 Sign-off
 --------
 
-``signoff run signoff/pcache.toml --only timing,layout`` ran on this layout, with the routed bank's views written from its final database (``make bank-views``), the constraints of commit ``c578346`` (a token 50 ps outside the scan ports in functional mode, where the layout was built with 0 ps), and a pending list that did not yet name the top's items.
+``signoff run signoff/pcache.toml --only timing,layout`` ran on this layout (8 cores, 60 minutes), with the routed bank's views written from its final database (``make bank-views``), the constraints of commit ``c578346`` (a token 50 ps outside the scan ports in functional mode, where the layout was built with 0 ps), and a pending list that did not yet name the top's items.
+
+.. code-block:: text
+
+   SIGNOFF FAIL pcache (not signed off): 11 passed; failed: ir, slack, electrical
 
 ==============================  ===================================================================  =======
 Check                           Figure                                                               Verdict
@@ -77,11 +81,12 @@ Check                           Figure                                          
 parasitics                      every loaded net annotated                                           PASS
 slack                           setup -23.5 ps (func SS, a request lane into bank 4's ``req_prim``)  FAIL
                                 hold -17.2 ps (FF, return network into a scan input)
+electrical                      378 slew pins at SS (worst 566 ps at ``place10383/A``), 65 at FF     FAIL
 clocks, sdc, constrained        port registers within the limits; budgets as specified               PASS
 exceptions, corners             every exception matched and reasoned                                 PASS
-power, grid, placement, macros  the top's power at the workload; supplies in one piece               PASS
+power, grid, placement, macros  350 mW at the workload; supplies in one piece                        PASS
+routing                         the technology LEF's rules hold, no open or short                    PASS
 ir                              1.93% on VDD, 1.87% on VSS, worst inside bank 5 (limit 1.2%)         FAIL
-electrical, routing             not finished when this record was written                            not run
 ==============================  ===================================================================  =======
 
 The function, logic, decks and project groups were not run on this layout; the first routed top's full run covers them for the same RTL apart from the renamed ring edge registers.
