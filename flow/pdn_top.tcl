@@ -90,7 +90,7 @@ foreach band [list [list [$die yMin] $spine_bottom] [list $spine_top [$die yMax]
 }
 
 # rails and straps on the banks' pitch and phase. M8 carries VDD over every other bank pin pair
-# and VSS on either side of it, so it lies over the pins of both rows. Offsets are centre lines
+# and VSS over the pairs between, so it lies over the pins of both rows. Offsets are centre lines
 # from the core's lower edge.
 set pitch [um $strap_pitch]
 set width [um $pin_width]
@@ -99,14 +99,16 @@ set core_bottom [[$block getCoreArea] yMin]
 set power_centre [um [expr {($phase - $core_bottom + $pin_width / 2) % $strap_pitch}]]
 set m8_pitch [expr {2 * $pitch}]
 
+# M8 stays under 1.805 um, above which the kit wants two cuts in every via from below
+set m8_width 1.6
+
 define_pdn_grid -name top -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.636
 add_pdn_stripe -grid top -layer M6 -width $width -spacing [expr {$gap - $width}] -pitch $pitch -offset $power_centre
-add_pdn_stripe -grid top -layer M8 -width $width -pitch $m8_pitch -offset $power_centre -nets VDD
-add_pdn_stripe -grid top -layer M8 -width $width -pitch $m8_pitch -offset [expr {$power_centre + $gap}] -nets VSS
-add_pdn_stripe -grid top -layer M8 -width $width -pitch $m8_pitch -offset [expr {$power_centre + $m8_pitch - $gap}] -nets VSS
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset $power_centre -nets VDD
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$power_centre + $pitch}] -nets VSS
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {2 * $m8_pitch}] -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -119,21 +121,31 @@ foreach obstruction $keep_out {
 }
 
 # M6 to M8
-# M7 power is one minimum-width wire on a free track under each stacked V6 and V7 cut, so no M7
-# power shape reaches the chip's tracks. A stack stands on every eighth free track along each
-# overlap of an M8 strap with an M6 strap or bank pin of the same net.
+# M7 power is one minimum-width wire on a free track under each V6 and V7 cut, so no M7 power
+# shape reaches the chip's tracks. In the spine and the port column a stack stands on every
+# eighth free track where an M8 strap lies over an M6 strap of the same net. Each bank pin gets a
+# stub on every fourth free track (VDD and VSS on alternate pairs), stacked where the pin lies
+# under its net's M8 strap and otherwise run north or south to the nearest one. The top routes no
+# signal on M7 over the banks, and the banks' pins carry all of the banks' current, so the stubs
+# there are dense.
 set stub_layer [$tech findLayer M7]
 set strap_m8 [$tech findLayer M8]
 set lower_via [$tech findVia VIA67]
 set upper_via [$tech findVia VIA78]
 set stub_width [$stub_layer getWidth]
-set stack_tracks {}
-foreach x [[$block findTrackGrid $stub_layer] getGridX] index [lsearch -all [[$block findTrackGrid $stub_layer] getGridX] *] {
+set free_tracks [[$block findTrackGrid $stub_layer] getGridX]
+set track_sets [dict create spine {} VDD {} VSS {}]
+foreach x $free_tracks index [lsearch -all $free_tracks *] {
   if {$index % 8 == 0} {
-    lappend stack_tracks $x
+    dict lappend track_sets spine $x
+  }
+  switch [expr {$index % 4}] {
+    0 {dict lappend track_sets VDD $x}
+    2 {dict lappend track_sets VSS $x}
   }
 }
 set end_margin [expr {3 * [$stub_layer getPitch]}]
+set stub_reach [expr {int($pitch * $dbu)}]
 
 proc net_shapes {net layer} {
   set shapes {}
@@ -153,26 +165,51 @@ foreach net_name {VDD VSS} {
 }
 
 set stack_count [dict create]
-proc add_stacks {net owner lower} {
-  global stub_layer lower_via upper_via stub_width stack_tracks end_margin stack_count m8_shapes
+proc add_stacks {net owner lower tracks reach} {
+  global stub_layer lower_via upper_via stub_width end_margin stack_count m8_shapes
   lassign $lower x_low y_low x_high y_high
-  set wire [odb::dbSWire_create $net ROUTED]
+  set pin_middle [expr {($y_low + $y_high) / 2}]
+  set half [expr {($y_high - $y_low) / 2}]
+
+  # the straps of the net over the pin, or else the nearest one within reach
+  set straps {}
+  set nearest ""
   foreach upper [dict get $m8_shapes [$net getName]] {
-    set bottom [expr {max($y_low, [lindex $upper 1])}]
-    set top [expr {min($y_high, [lindex $upper 3])}]
-    if {$top - $bottom < $y_high - $y_low} {
+    lassign $upper - strap_low - strap_high
+    if {$strap_low <= $y_low && $strap_high >= $y_high} {
+      lappend straps [list $upper $pin_middle]
+    } elseif {$strap_low >= $y_high && $strap_low - $y_high <= $reach} {
+      set distance [expr {$strap_low - $y_high}]
+      set upper_y [expr {$strap_low + 2 * $half}]
+    } elseif {$strap_high <= $y_low && $y_low - $strap_high <= $reach} {
+      set distance [expr {$y_low - $strap_high}]
+      set upper_y [expr {$strap_high - 2 * $half}]
+    } else {
       continue
     }
+    if {![llength $straps] && ($nearest eq "" || $distance < $nearest_distance)} {
+      set nearest [list $upper $upper_y]
+      set nearest_distance $distance
+    }
+  }
+  if {![llength $straps] && $nearest ne ""} {
+    set straps [list $nearest]
+  }
+
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach strap $straps {
+    lassign $strap upper upper_y
     set west [expr {max($x_low, [lindex $upper 0]) + $end_margin}]
     set east [expr {min($x_high, [lindex $upper 2]) - $end_margin}]
-    set middle [expr {($bottom + $top) / 2}]
-    foreach x $stack_tracks {
+    set bottom [expr {min($pin_middle, $upper_y) - $half}]
+    set top [expr {max($pin_middle, $upper_y) + $half}]
+    foreach x $tracks {
       if {$x < $west || $x > $east} {
         continue
       }
       odb::dbSBox_create $wire $stub_layer [expr {$x - $stub_width / 2}] $bottom [expr {$x + $stub_width / 2}] $top STRIPE
-      odb::dbSBox_create $wire $lower_via $x $middle STRIPE
-      odb::dbSBox_create $wire $upper_via $x $middle STRIPE
+      odb::dbSBox_create $wire $lower_via $x $pin_middle STRIPE
+      odb::dbSBox_create $wire $upper_via $x $upper_y STRIPE
       dict incr stack_count "$owner [$net getName]"
     }
   }
@@ -183,9 +220,9 @@ foreach net_name {VDD VSS} {
   foreach shape [net_shapes $net $strap_layer] {
     lassign $shape x_low y_low x_high y_high
     if {$y_low >= $spine_bottom && $y_high <= $spine_top} {
-      add_stacks $net spine $shape
+      add_stacks $net spine $shape [dict get $track_sets spine] 0
     } else {
-      add_stacks $net "port column" $shape
+      add_stacks $net "port column" $shape [dict get $track_sets spine] 0
     }
   }
 }
@@ -208,7 +245,7 @@ foreach inst $banks {
           set low [expr {$y + [$box yMin]}]
         }
         add_stacks $net [$inst getName] [list [expr {$x + [$box xMin]}] $low [expr {$x + [$box xMax]}] \
-          [expr {$low + [$box getDY]}]]
+          [expr {$low + [$box getDY]}]] [dict get $track_sets [$net getName]] $stub_reach
       }
     }
   }
