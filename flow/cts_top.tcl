@@ -76,6 +76,88 @@ set middle_x [expr {([$die xMin] + $port_column_x) / 2}]
 set first_x [expr {$port_x + 5 * $dbu}]
 set stages [expr {int(ceil(double($middle_x - $first_x) / $trunk_spacing))}]
 
+# clock gate split
+# a gate whose registers spread wider than gate_span is copied, one copy for each part of its
+# registers, bisected at the median across the longer side. The wide port-column gates otherwise
+# got a subtree two levels deeper than the rest, and the tree was balanced to its latest group.
+set gate_span [expr {$::env(GATE_SPAN) * $dbu}]
+proc split_registers {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $::gate_span || [llength $iterms] < 64} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $iterms x $xs y $ys {list [expr {$axis ? $y : $x}] $iterm}]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_registers [lrange $sorted 0 $half-1]] [split_registers [lrange $sorted $half end]]]
+}
+
+set split_count 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers {}
+  set other_loads 0
+  foreach load [$gated_net getITerms] {
+    if {[[$load getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[$load getMTerm] getSigType] eq "CLOCK"} {
+      lappend registers $load
+    } else {
+      incr other_loads
+    }
+  }
+  if {$other_loads} {
+    continue
+  }
+  set parts [split_registers $registers]
+  foreach part $parts index [lsearch -all $parts *] {
+    if {$index == 0} {
+      set copy $gate
+      set output $gated_net
+    } else {
+      set name "[$gate getName]_part$index"
+      set copy [odb::dbInst_create $block $master $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block ${name}_gclk]
+      $output setSigType CLOCK
+      [$copy findITerm GCLK] connect $output
+      incr split_count
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach register $part {
+      $register disconnect
+      $register connect $output
+      lassign [centre [[$register getInst] getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $copy setPlacementStatus PLACED
+  }
+  if {[llength $parts] > 1} {
+    puts "[$gate getName]: [llength $registers] registers in [llength $parts] parts"
+  }
+}
+puts "clock gate copies $split_count"
+
 set sinks [$clock_net getITerms]
 set net [add_buffer clktrunk_0 $trunk_buffer $first_x $trunk_y $clock_net]
 for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -109,7 +191,16 @@ foreach x $column_x index {0 1 2 3} {
   dict set nodes column_$index [list $x $trunk_y [add_buffer clkh_column_$index $trunk_buffer $x $trunk_y $parent]]
 }
 set port_node_x [expr {($port_column_x + [$die xMax]) / 2}]
-dict set nodes port [list $port_node_x $trunk_y [add_buffer clkh_port $trunk_buffer $port_node_x $trunk_y $east_net]]
+set port_net [add_buffer clkh_port $trunk_buffer $port_node_x $trunk_y $east_net]
+dict set nodes port [list $port_node_x $trunk_y $port_net]
+
+# the port column's registers spread over the whole height, so it gets two more nodes on M7, at
+# the middle of the north and the south bank row
+set north_y [expr {($spine_top + [$die yMax]) / 2}]
+set south_y [expr {([$die yMin] + $spine_bottom) / 2}]
+foreach side {north south} y [list $north_y $south_y] {
+  dict set nodes port_$side [list $port_node_x $y [add_buffer clkh_port_$side $trunk_buffer $port_node_x $y $port_net]]
+}
 
 # bank clock pins, each behind a leaf buffer two microns inside the spine
 set leaf_buffer $::env(LEAF_BUFFER)
