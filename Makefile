@@ -26,9 +26,10 @@ bench-only:
 bank-early: $(BANK_BUILD)/8_stitch.odb
 	$(SIGNOFF) run signoff/pcache_bank.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/pcache_bank.early
 
-# the early run loads the bank's views at all three corners
-top-early: $(TOP_BUILD)/1_synth.v bank-views
-	$(SIGNOFF) run signoff/pcache.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/pcache.early
+# the early run loads the bank's early views at all three corners
+top-early: $(TOP_BUILD)/1_synth.v bank-early-views
+	$(SIGNOFF) run signoff/pcache.toml --early $< -D bank_views=views_early -j $(SIGNOFF_CORES) \
+	  --out build/signoff/pcache.early
 
 # the placed bank against the floorplan and scan targets
 bank-floorplan-check: $(BANK_BUILD)/8_stitch.odb
@@ -40,11 +41,13 @@ check-reports:
 model:
 	$(MAKE) -C model
 
-# every level from a clean checkout to GDS, then the sign-off command and the own checks. The bank
-# is finished first, so the top is built against the views of the routed bank. A failing report or
-# check does not stop the later ones, and the target fails at the end if any failed.
+# every level from a clean checkout to GDS, then the sign-off command and the own checks. The top
+# is routed against the views of the bank's global-route database while the bank is routed, and
+# its ECO stage then repairs it against the finished bank's views. A failing report or check does
+# not stop the later ones, and the target fails at the end if any failed.
 signoff:
-	$(MAKE) bank-gds
+	$(MAKE) bank-grt
+	$(MAKE) -j2 bank-gds top-route
 	$(MAKE) top-gds
 	@failed=""; \
 	for target in bank-final-report top-final-report own-checks own-check-cases; do \

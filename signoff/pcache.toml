@@ -2,6 +2,10 @@ include = "signoff/pcache.limits.toml"
 design = "design.json"
 patience = 8
 
+# the finished bank's views; the early run before the bank is routed takes its early views
+[vars]
+bank_views = "views"
+
 [files]
 synth = "build/pcache/1_synth.v"
 odb = "build/pcache/final.odb"
@@ -20,9 +24,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "pcache_bank"
-lef = "build/pcache_bank/views/pcache_bank.lef"
+lef = "build/pcache_bank/$bank_views/pcache_bank.lef"
 gds = "build/pcache_bank/final.gds"
-lib = { slow = "build/pcache_bank/views/pcache_bank_SS.lib", typical = "build/pcache_bank/views/pcache_bank_TT.lib", fast = "build/pcache_bank/views/pcache_bank_FF.lib" }
+lib = { slow = "build/pcache_bank/$bank_views/pcache_bank_SS.lib", typical = "build/pcache_bank/$bank_views/pcache_bank_TT.lib", fast = "build/pcache_bank/$bank_views/pcache_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
