@@ -338,12 +338,14 @@ The router's M7 grid keeps only the free tracks, and obstructions cover the rese
 
 Between two reserved wires there is a gap of 0.160 um.
 M7 is legal only at 0.032 um and from 0.16 um up, and any M7 shape wider than 0.033 um needs 0.072 um of spacing, so no wide shape fits in the gap.
-M7 power is therefore single 0.032 um wires on free tracks, used as short stubs under stacked V7 and V6 cuts where an M8 strap lies over a bank's M6 strap (M6 and M8 both run east to west).
+M7 power is therefore single 0.032 um wires on free tracks, used as stubs between V6 cuts on an M6 strap or bank pin and V7 cuts in an M8 strap of the same net (M6 and M8 both run east to west).
 For the same reason M7 clock wires use the default rule, and a double-spacing rule is never applied on M7.
 Static IR drop is shared as 0.8% in the bank and 1.2% at the top, with each SRAM at 3 mW (see IR drop).
 
 ``core_clk`` enters the west edge on the spine's centre line.
 A buffered trunk on M6 runs to the middle of the spine, and an H-tree on M6 and M7 reaches the eight bank clock pins (at the middle of each port edge) and the port column.
+The port column has three nodes of the H-tree, on the spine's centre line and at the middle of each bank row, because its port registers spread over the whole height.
+A clock gate whose registers spread over more than 80 um is copied, one copy for each half of its registers in turn, so that no gate's subtree is much deeper than the others.
 In the bank the tree runs on M5 and M6 down to the leaf buffers, and the SRAM clock pins are sinks of the register tree.
 Clock nets above the leaf buffers stay on these layers except for pin access.
 ``reg_clk`` follows the same layer rule.
@@ -513,9 +515,11 @@ six SRAMs of a bank          28.6 mA
 one V6 and V7 stack          16.4 ohm (8.2 ohm a cut)
 ===========================  ============
 
-A first figure of 100 stacks per net and bank gives 0.164 ohm, which drops 4.7 mV at the SRAM current alone, 62% of the top's share before any logic current or mesh drop.
-The number of stacks is therefore set from the bank's measured current I so that the stacks take at most half of the top's share, 16.4 ohm x I / 3.78 mV, or about 4.3 stacks per mA (124 for the SRAMs alone).
-An M8 strap that lies over an M6 strap across the 80 um bank has room for one stack every 0.192 um, about 400 in all.
+Each bank's current enters at its M6 pins, which are 0.288 um wide and carry it along the bank at 1.32 ohm/um, so the drop at the top is set mostly by how close to every part of a pin the current arrives from above.
+M8 therefore carries VDD and VSS 1.6 um wide over alternate bank pin pairs (the kit asks for two cuts under M8 from 1.805 um up), and every bank pin gets a stub on every fourth free M7 track.
+A stub is stacked where the pin lies under its own net's strap and otherwise runs north or south to the nearest one, at most one pin pitch (5.376 um), which gives 5,772 stubs for each net of a bank.
+The top routes no signal on M7 over the banks, so these stubs take no routing from it.
+In the spine and the port column, where the top's own M6 straps lie under the M8 straps, a stack stands on every eighth free track.
 
 SLVT share
 ~~~~~~~~~~
