@@ -81,7 +81,14 @@ foreach inst $changed {
 puts "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-# the router starts again from the guides of every net
+# the detailed router, left with the other nets' wires, started from 2.6 million violations on
+# the second routed top. Every signal wire is dropped, so that it routes from the guides alone as
+# in the route stage.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 set channel [open $report_dir/route_violations.txt w]
 puts $channel "detailed route violations [drt::detailed_route_num_drvs] after the timing repair"
