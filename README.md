@@ -71,7 +71,8 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `make test` | the CI sequence: lock, design, bench, coverage and mutants on the RTL, the bank flow to stitched placement with its early sign-off and floorplan check, the top's early sign-off on its netlist, and the check scripts' own cases |
 | `make bank-place`, `make top-place` | one level through placement |
 | `make bank-final-report`, `make bank-gds` | the bank through routing to its GDS and final reports |
-| `make signoff` | the bank, then the top, from a clean checkout to GDS, their final reports, `signoff` at both levels and every own check |
+| `make signoff` | both levels from a clean checkout to GDS (the top routed beside the bank against its global-route views, then repaired against the finished bank's views in its ECO stage), their final reports, `signoff` at both levels and every own check |
+| `make top-route`, `make top-eco`, `make top-gds` | the top through detailed routing, through its post-route timing repair, and to its GDS |
 | `make flat-timing` | timing, skew and insertion of the two levels together, after the sign-off runs |
 | `make own-checks` | scan shift through every chain of both levels and the four-state simulation |
 | `make own-check-cases` | the own checks on their bad inputs |
