@@ -59,3 +59,91 @@ foreach inst $arbiter x $xs y $ys {
 }
 puts [format "miss arbiter: %d cells moved to x %.1f to %.1f, y %.1f to %.1f um" [llength $arbiter] \
   [um $arbiter_left] [um $arbiter_right] [um $arbiter_bottom] [um $arbiter_top]]
+
+# Synthesis named the arbiter's logic apart from its module, so the move above takes only its
+# registers, and the logic between them stayed at the ring pins (a 700 ps round trip on the third
+# routed top's global route). Every logic cell whose outputs feed only the arbiter, found
+# backwards from its registers, goes along, each to the mean place of the moved cells on its nets.
+proc sequential {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc owned {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && ![dict exists $members [[$load getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set members [dict create]
+foreach inst $arbiter {
+  dict set members [$inst getName] $inst
+}
+set logic {}
+set queue $arbiter
+while {[llength $queue]} {
+  set queue [lassign $queue inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[[$driver getMTerm] getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[dict exists $members [$source getName]] || ![$master isCore] || [sequential $master]
+          || ![owned $source $members]} {
+        continue
+      }
+      dict set members [$source getName] $source
+      lappend logic $source
+      lappend queue $source
+    }
+  }
+}
+
+for {set sweep 0} {$sweep < 50} {incr sweep} {
+  foreach inst $logic {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [dict exists $members [$neighbour getName]]} {
+          lassign [$neighbour getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+  }
+}
+puts "miss arbiter: [llength $logic] logic cells moved with it"
