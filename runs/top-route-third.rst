@@ -51,10 +51,11 @@ The result is worse than its input:
    channel_failures 0
 
 The worst paths carry 1.8 to 1.9 ns on single nets: ``net16177``, from a slew buffer that the ECO added on the fill broadcast's way into bank 6, spans 132 um between its pins and is routed over 681 um, 635 um of it on M2 and M3.
-A scan of the routed nets (length over twice the pin spread plus 40 um) found 138 such nets after the ECO against 88 after the route stage, and the route stage's are high-fanout nets inside a small box, not detours; the ECO's worst run from the spine at y = 190 to 210 um up to the die's north edge at y = 351 um and back.
+A scan of the routed nets (length over twice the pin spread plus 40 um) found 138 such nets after the ECO against 88 after the route stage, and the route stage's three longest are high-fanout nets of about 60 pins inside a 40 by 20 um box, not detours; the ECO's worst run from the spine at y = 190 to 210 um up to the die's north edge at y = 351 um and back.
 After its detailed route the guides of these nets in the database span the same detour.
-The guides that the route stage's database holds equal those of the global-route database for three nets compared, so the detailed router does not rewrite them; the detoured guides in the ECO's database therefore most likely come from the ECO's incremental global route, which starts from a database read from disk and runs without the route stage's layer adjustments.
-A probe that moved one cell of ``net10719`` by 0.216 um on the routed database and routed its nets again with the incremental global router got back the old guides, so it neither confirmed nor ruled this out, and the cause stays open.
+The guides come from the ECO's incremental global route.
+A probe ran the ECO script on the routed database up to the end of its incremental global route (same repairs, the same 4,077 cells and 7,901 nets) and measured every net's guides against its pins: 46 of 32,965 nets had guides spanning over twice their pins plus 40 um (``_03012_``: 348.8 um of guides for 47.6 um of pins), against none of 29,250 in the route stage's database, whose guides equal the global-route database's for the three nets compared.
+The incremental global route starts here from a database read from disk and runs without the route stage's layer adjustments; which of the two makes it detour was not probed further.
 
 Clock
 -----
