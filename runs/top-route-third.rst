@@ -89,3 +89,7 @@ exceptions
 
 The worst setup paths and the worst slew and capacitance pins lie on nets that the ECO's rerouting detoured (``net16177`` and the net into ``wire13083``); the other misses were not traced one by one.
 Before the ECO the flow's own extraction read -32.4 ps.
+
+``signoff run signoff/pcache.toml --only layout -D bank_views=views_grt -j 5`` (40 minutes) passed placement, grid, macros and routing (every net routed, no open or short, the technology LEF's rules hold); antenna is not applicable (the kit has no antenna rules).
+Power and IR drop could not run, since both need the bank's GDS and the bank was still in detailed routing (run ``bank-route-third``), so the top's static drop at the new grid is still measured only by the proxy of commit ``d17981e``.
+The decks, logic, function and project groups were not run on this layout.
