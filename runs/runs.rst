@@ -20,7 +20,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``top-route-first``         top         routed, GDS         -176.3     -1729.6    -18.3     0         0      460.03 x 352.62 um            top-route-first
 ``bank-route-second``       bank        routed, GDS         +15.0      0.0        +2.3      0         0      59.0% util., 26,835 cells     bank-route-second
 ``top-route-second``        top         routed, GDS         -15.6      -60.1      -17.2     0         0      460.03 x 352.62 um            top-route-second
-``bank-route-third``        bank        global route        +31.4      0.0        +5.0      0         n/a    85.7 x 137.16 um              bank-route-third
+``bank-route-third``        bank        routed, GDS         +26.5      0.0        +0.9      0         0      57.9% util., 26,576 cells     bank-route-third
 ``top-route-third``         top         routed, ECO         -1321.8    -50097.1   -1.3      0         0      458.46 x 352.62 um            top-route-third
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
