@@ -13,6 +13,11 @@ clock trunks, 3 sessions   145 min       session 3: 240 trunk nets, 190 kept, 50
 detailed route             176 min       no violations (10 left after six iterations, 0 after the stubborn-tile passes)
 =========================  ============  ===========
 
+.. image:: images/bank-routed-third.png
+   :width: 300
+
+The picture was drawn by ``make bank-image`` from the bank's GDS.
+
 .. code-block:: text
 
    mode func, parasitics extracted from the routed database

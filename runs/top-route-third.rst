@@ -21,6 +21,11 @@ filler                     2 min
 
 The route stage and the ECO's detailed route shared the machine with the bank's trunk sessions and detailed route (8 threads), which is why both took longer than on the second routed top.
 
+.. image:: images/top-routed-third.png
+   :width: 480
+
+The picture was drawn by ``make top-images`` (with the same view settings as the ECO stage) from the top's GDS after the ECO stage, with the bank's GDS of run ``bank-route-third`` merged in.
+
 ECO
 ---
 
