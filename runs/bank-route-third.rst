@@ -41,3 +41,10 @@ The picture was drawn by ``make bank-image`` from the bank's GDS.
 
 The trunk sessions took 36, 59 and 50 minutes, and the detailed route more than 150, against 24 to 34 and 90 minutes on the second routed bank: the top's route stage (6 threads) and ECO stage ran beside them on the same 15 cores.
 The detailed route ended with no violations shortly before hand-in, and filler and GDS followed (``make bank-gds``); the full sign-off run (``signoff run signoff/pcache_bank.toml --record``) was started on it but had not finished at hand-in, so the bank's sign-off verdict in the README remains that of run ``bank-route-second`` at the earlier outline.
+
+Sign-off, unfinished
+--------------------
+
+``signoff run signoff/pcache_bank.toml -j 8 --record`` started on this database and GDS and had run for 17 minutes at hand-in.
+Every check that had ended by then passed: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions (antenna, rebuilt and frozen not applicable).
+Mutants, levels, goals, faults and record had not ended, so there is no verdict and ``runs/signoff.csv`` was not rewritten.

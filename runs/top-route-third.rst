@@ -97,4 +97,5 @@ Before the ECO the flow's own extraction read -32.4 ps.
 
 ``signoff run signoff/pcache.toml --only layout -D bank_views=views_grt -j 5`` (40 minutes) passed placement, grid, macros and routing (every net routed, no open or short, the technology LEF's rules hold); antenna is not applicable (the kit has no antenna rules).
 Power and IR drop could not run, since both need the bank's GDS and the bank was still in detailed routing (run ``bank-route-third``), so the top's static drop at the new grid is still measured only by the proxy of commit ``d17981e``.
+Once the bank's GDS existed, ``--only power,ir`` was started again in a folder of its own; power passed (4 of 4 items) and IR drop had not ended at hand-in.
 The decks, logic, function and project groups were not run on this layout.
