@@ -40,11 +40,31 @@ The picture was drawn by ``make bank-image`` from the bank's GDS.
 ``make bank-final-report`` printed these figures and then failed, as its clock-layer check does while 75 trunk segments lie off M5 and M6 (86 on the second routed bank).
 
 The trunk sessions took 36, 59 and 50 minutes, and the detailed route more than 150, against 24 to 34 and 90 minutes on the second routed bank: the top's route stage (6 threads) and ECO stage ran beside them on the same 15 cores.
-The detailed route ended with no violations shortly before hand-in, and filler and GDS followed (``make bank-gds``); the full sign-off run (``signoff run signoff/pcache_bank.toml --record``) was started on it but had not finished at hand-in, so the bank's sign-off verdict in the README remains that of run ``bank-route-second`` at the earlier outline.
+The detailed route ended with no violations, and filler and GDS followed (``make bank-gds``).
+A first full sign-off run on it had not finished at hand-in of the session that routed it; every check that had ended then passed.
 
-Sign-off, unfinished
---------------------
+Sign-off
+--------
 
-``signoff run signoff/pcache_bank.toml -j 8 --record`` started on this database and GDS and had run for 17 minutes at hand-in.
-Every check that had ended by then passed: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions (antenna, rebuilt and frozen not applicable).
-Mutants, levels, goals, faults and record had not ended, so there is no verdict and ``runs/signoff.csv`` was not rewritten.
+``signoff run signoff/pcache_bank.toml -j 8 --record`` ran every check on this database and GDS in a later session (8 cores, about 19 minutes), with the RTL, bench and constraints of commit ``b7ed912``, beside the writing of the bank's final views.
+
+.. code-block:: text
+
+   SIGNOFF PASS pcache_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==============================  ==========================================================
+Figure                          Value
+==============================  ==========================================================
+setup slack, func SS            +26.5 ps (TT +114.2, FF +158.6; shift SS +876.9)
+hold slack, func and shift FF   +0.9 ps (SS +14.1, TT +5.4)
+clock latency, port skew at SS  mean 211.0 ps at core_clk's port registers, 24.9 ps of skew (limit 50)
+IR drop                         0.547% on VDD, 0.517% on VSS (3.83 mV), limit 0.8%
+power at the workload           41.49 mW (TT)
+slew, capacitance               0 pins over at every corner and mode; worst 275.7 ps (limit 320)
+DRC, LVS                        both passed (258 rules; 0 shorts, 0 of 27,193 nets open)
+mutants, coverage               27 of 30 and 20 of 20; 100% of lines and branches
+crossings                       135, each listed
+==============================  ==========================================================
+
+The run rewrote ``runs/signoff.csv``, against which later runs are compared.
+Not judged by the command and still open: 75 clock-trunk segments off M5 and M6 (pending), and the SRAM paths, which rest on a typical-only view.

@@ -34,4 +34,5 @@ Sign-off run           Verdict                                                  
 ``top-route-second``   timing and layout groups: FAIL: ir, slack, electrical             top-route-second
 ``top-route-third``    timing group: open slack, electrical; layout group: 4 passed,   top-route-third
                        power and ir could not run without the bank's GDS
+``bank-route-third``   PASS, 27 checks                                                  bank-route-third
 =====================  ==============================================================  ===================

@@ -17,8 +17,8 @@ The top is not signed off.
 |---|---|---|---|
 | Hit latency, uncontended | at most 9 cycles | 8 cycles | bench `+test=latency` |
 | Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | bench `+test=workload` |
-| Bank setup slack, routed | 0 ps | +26.5 ps func SS, +876.8 ps shift SS (flow report; sign-off gave +16.3 ps on the second bank) | `bank-route-third` |
-| Bank hold slack, routed | 0 ps | +0.9 ps at FF, +14.1 ps at SS (flow report) | `bank-route-third` |
+| Bank setup slack, routed | 0 ps | +26.5 ps func SS, +876.9 ps shift SS (sign-off) | `bank-route-third` |
+| Bank hold slack, routed | 0 ps | +0.9 ps at FF, +14.1 ps at SS (sign-off) | `bank-route-third` |
 | Top setup slack, routed | 0 ps | -1321.8 ps func SS after the ECO stage, whose rerouting detoured 138 nets; -32.4 ps before it (the flow's extraction) | `top-route-third` |
 | Top hold slack, routed | 0 ps | -1.3 ps at FF after the ECO stage (2 endpoints); -2.6 ps before it | `top-route-third` |
 | Bank utilization at RTL freeze | 52% | 52.7% placed (59.0% routed) at the earlier outline, moved to 52.0% at the freeze; 57.9% routed at the frozen outline | `bank-route-second`, `bank-route-third` |
@@ -26,14 +26,14 @@ The top is not signed off.
 | SLVT share | at most 28% | 5.9% bank, 2.6% top | `bank-route-third`, `top-route-third` |
 | Core clock skew across the hierarchy | at most 100 ps | 95.8 ps at SS, 69.9 ps at FF, flat | `top-route-second` with `bank-route-second` |
 | Core clock insertion across the hierarchy | at most 595 ps at SS | 651.0 ps flat (midway between early and late; 575.6 ps in `top-route-first`); on the third routed top the flow's report gives 531.7 ps at the top's registers and 516.2 ps at the banks' through their view, not yet measured flat | `top-route-second` with `bank-route-second`; `top-route-third` |
-| Static IR drop | 0.8% bank, 1.2% top | 0.403% bank; 1.93% top (VDD, worst inside bank 5) | `bank-route-second`, `top-route-second` |
+| Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 1.93% top (VDD, worst inside bank 5) | `bank-route-third`, `top-route-second` |
 | Padding violations | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-second` |
 | Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-second` |
 | Clock trunk segments off their layers | 0 | 75 bank, 675 top | `bank-route-third`, `top-route-third` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
-| Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-second` |
+| Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
-| Sign-off | SIGNOFF PASS at both levels | bank PASS; top FAIL (full run on the first routed top; timing and layout groups on the second and third) | `bank-route-second`, `top-route-first`, `top-route-second`, `top-route-third` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS (27 checks); top FAIL (full run on the first routed top; timing and layout groups on the second and third) | `bank-route-third`, `top-route-first`, `top-route-second`, `top-route-third` |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
