@@ -64,31 +64,101 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets on the pins of new, resized or moved cells lose their wires and are routed again
+# nets on the pins of new, resized or moved cells
 set rerouted [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-      continue
-    }
-    dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] 1
     }
   }
 }
-puts "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+puts "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets with changed pins"
 
-# the detailed router, left with the other nets' wires, started from 2.6 million violations on
-# the second routed top. Every signal wire is dropped, so that it routes from the guides alone as
-# in the route stage.
+# The clock nets' guides, which the global route stage moved onto the clock layers above the leaf
+# buffers, are kept where the repair left the nets' pins alone.
+set clock_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [dict exists $rerouted [$net getName]]} {
+    continue
+  }
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+  dict set clock_guides $net $saved
+}
+
+# The incremental global route of a database read from disk gave 46 nets of the third routed top
+# guides that detoured to the die's north edge (348.8 um of guides for 47.6 um between the pins),
+# and the detailed router followed them. Every signal net is routed again from scratch instead,
+# as in the global route stage, with its layer adjustments and critical nets, and the detailed
+# router, left with the other nets' wires, started from 2.6 million violations on the second
+# routed top, so every signal wire is dropped.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $report_dir/congestion_eco.rpt -critical_nets_percentage 5
+
+dict for {net saved} $clock_guides {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach item $saved {
+    lassign $item layer via_layer left bottom right top congested at_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $left $bottom $right $top] $congested]
+    $guide setIsConnectedToTerm $at_term
+  }
+}
+puts "eco: guides of [dict size $clock_guides] clock nets kept from the route stage"
+
+# nets whose guides span more than twice their cells' extent plus 40 um (none in the route stage
+# of the third routed top)
+set detoured 0
+set channel [open $report_dir/eco_guides.txt w]
+foreach net [$block getNets] {
+  set guides [$net getGuides]
+  if {[$net isSpecial] || ![llength $guides]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach guide $guides {
+    set box [$guide getBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set pin_xs {}
+  set pin_ys {}
+  foreach box [concat [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}] \
+    [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+    lappend pin_xs [$box xMin] [$box xMax]
+    lappend pin_ys [$box yMin] [$box yMax]
+  }
+  if {![llength $pin_xs]} {
+    continue
+  }
+  set guide_span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  set pin_span [expr {([tcl::mathfunc::max {*}$pin_xs] - [tcl::mathfunc::min {*}$pin_xs] + \
+    [tcl::mathfunc::max {*}$pin_ys] - [tcl::mathfunc::min {*}$pin_ys]) / 1000.0}]
+  if {$guide_span > 2 * $pin_span + 40} {
+    incr detoured
+    puts $channel [format "%s guides %.1f um, pins %.1f um" [$net getName] $guide_span $pin_span]
+  }
+}
+puts $channel "$detoured nets with guides over twice their pins' span plus 40 um"
+close $channel
+puts "eco: $detoured nets with guides over twice their pins' span plus 40 um"
+
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 set channel [open $report_dir/route_violations.txt w]
 puts $channel "detailed route violations [drt::detailed_route_num_drvs] after the timing repair"

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/11_eco.odb
+read_db $build_dir/11_fix.odb
 set block [ord::get_db_block]
 
 # filler in every row gap, padding sites included, in both Vt flavours so that each gap takes

@@ -10,7 +10,7 @@ The pictures show the routed bank of run `bank-route-second` (two columns of thr
 
 ## Targets and results
 
-The bank is signed off: `signoff run signoff/pcache_bank.toml` gives SIGNOFF PASS on run `bank-route-second`.
+The bank is signed off: `signoff run signoff/pcache_bank.toml` gives SIGNOFF PASS on run `bank-route-third` at the frozen outline (and gave it on `bank-route-second` at the earlier one).
 The top is not signed off.
 
 | Target | Limit | Measured | Run |
@@ -48,7 +48,7 @@ The RTL is frozen from the commit that adds this section.
 From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 At the freeze the outline was set again from the measured cell area, and the floorplan settings in `flow/Makefile.flow` and `flow/Makefile.top` moved to it.
-The runs recorded so far used the earlier outline (bank 85 x 137.16 um, block 460.03 x 352.62 um).
+The runs up to `bank-route-second` and `top-route-second` used the earlier outline (bank 85 x 137.16 um, block 460.03 x 352.62 um); the later ones use the frozen outline.
 
 | Item | Value |
 |---|---|
@@ -72,7 +72,7 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `make bank-place`, `make top-place` | one level through placement |
 | `make bank-final-report`, `make bank-gds` | the bank through routing to its GDS and final reports |
 | `make signoff` | both levels from a clean checkout to GDS (the top routed beside the bank against its global-route views, then repaired against the finished bank's views in its ECO stage), their final reports, `signoff` at both levels and every own check |
-| `make top-route`, `make top-eco`, `make top-gds` | the top through detailed routing, through its post-route timing repair, and to its GDS |
+| `make top-route`, `make top-eco`, `make top-fix`, `make top-gds` | the top through detailed routing, through its post-route timing repair (repair, then global and detailed routing from scratch), through a last repair whose changed nets alone get new guides, and to its GDS |
 | `make flat-timing` | timing, skew and insertion of the two levels together, after the sign-off runs |
 | `make own-checks` | scan shift through every chain of both levels and the four-state simulation |
 | `make own-check-cases` | the own checks on their bad inputs |
