@@ -102,3 +102,30 @@ Flat timing
 Across the hierarchy ``core_clk`` reaches its 51,144 sinks between 462.0 and 536.7 ps at SS (the SRAM clock pins of bank 2 latest), so insertion (at most 595 ps) and skew (at most 100 ps) are met.
 Setup holds flat with 0.02 ps to spare, 15.7 ps less than through the bank's views.
 Hold misses by 1.4 ps at FF on a scan path of bank 3's register-ring node, inside the bank, where the bank alone gives +0.9 ps: the bank keeps too little hold margin for the top (pending).
+
+Port buffers, a probe
+---------------------
+
+Sign-off's electrical check finds 48 ports that meet logic with no buffer between (the register ring's ports, and nine scan outputs among them): the top's stitch stage buffers no port, unlike the bank's.
+A probe run of the fix stage, on a copy of this build, first put a BUFx4f beside each of the 51 signal ports whose net reached a cell other than a buffer, in front of an input's loads or after an output's driver, and kept them through the setup repair with ``-skip_buffer_removal`` (marked do not touch, they had stopped hold repair with RSZ-3009 on a register that drives an output).
+Its flow report gave +16.8 ps setup and +3.4 ps hold at FF, but sign-off's structure, equiv and rtl checks failed on its netlist: each buffered output port kept its old net, which carried the port's name, on the buffer's input, so that the written netlist joins the buffer's input and output through the port (34 loops, 34 ports with fighting drivers).
+The port's name must move to the new net; the stage was not run again in this form, and the flow carries no port buffers.
+
+Sign-off
+--------
+
+A first full run, ``signoff run signoff/pcache.toml -j 8 --record``, started on the fix stage's database and GDS beside the probe's fix stage and the flat timing, with the pending list of commit ``34eae9d``, and was stopped by mistake after 83 minutes, together with the probe's own run.
+Every check that had ended by then:
+
+.. code-block:: text
+
+   PASS lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, crossings, mutants,
+        placement, grid, lvs, parasitics, corners, macros, constrained, clocks, exceptions, sdc, power
+   N/A  frozen, rebuilt, antenna
+   OPEN electrical   slew: 7 pins over 320 ps at SS (9 at TT, 29 at FF), worst 324.8 ps at SS,
+                     340.4 ps at FF, all scan enables; port_buffers: 48 ports meet logic
+   FAIL slack        all 30 timing items passed; only the stale pending row failed
+   FAIL ir           both drops passed (VDD 4.54 mV, 0.65%; VSS 4.35 mV, 0.62%; the top's share is 1.2%);
+                     only the stale pending row failed
+
+The rows for the top's slack and IR drop were then removed from the pending list, and a second full run (``-j 12 --record``) started on the same layout.

@@ -26,9 +26,9 @@ The top is not signed off.
 | SLVT share | at most 28% | 5.9% bank, 3.5% top | `bank-route-third`, `top-eco-second` |
 | Core clock skew across the hierarchy | at most 100 ps | 74.7 ps at SS, 64.7 ps at FF, flat | `top-eco-second` with `bank-route-third` |
 | Core clock insertion across the hierarchy | at most 595 ps at SS | 536.7 ps flat (latest sink; earliest 462 ps) | `top-eco-second` with `bank-route-third` |
-| Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 1.93% top (VDD, worst inside bank 5) | `bank-route-third`, `top-route-second` |
-| Padding violations | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-second` |
-| Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-second`, `top-route-second` |
+| Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.65% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-eco-second` |
+| Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-second` |
+| Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-second` |
 | Clock trunk segments off their layers | 0 | 75 bank, 661 top | `bank-route-third`, `top-eco-second` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
