@@ -36,4 +36,6 @@ Sign-off run           Verdict                                                  
 ``top-route-third``    timing group: open slack, electrical; layout group: 4 passed,   top-route-third
                        power and ir could not run without the bank's GDS
 ``bank-route-third``   PASS, 27 checks                                                  bank-route-third
+``top-eco-second``     not ended: 21 checks passed (slack, ir, drc, lvs among them),    top-eco-second
+                       electrical open (scan-enable slew, 48 unbuffered ports)
 =====================  ==============================================================  ===================

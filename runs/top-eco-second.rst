@@ -129,3 +129,16 @@ Every check that had ended by then:
                      only the stale pending row failed
 
 The rows for the top's slack and IR drop were then removed from the pending list, and a second full run (``-j 12 --record``) started on the same layout.
+
+The second run had not ended at hand-in (75 minutes in, on 12 cores).
+Every check that had ended by then:
+
+.. code-block:: text
+
+   PASS lock, size, structure, design, equiv, coverage, bench, rtl, gatesim, crossings, mutants,
+        lvs, grid, placement, macros, drc, power, parasitics, slack (30 of 30), corners, ir
+   N/A  rebuilt, frozen, antenna
+   OPEN electrical   the same 7 (SS), 9 (TT) and 29 (FF) scan-enable pins and 48 ports, on the pending row
+
+The DRC deck ran on 332 of the die's 1,656 windows and passed.
+Without a verdict, ``runs/signoff.csv`` holds no row for the top yet.

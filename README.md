@@ -11,7 +11,7 @@ The pictures show the routed bank of run `bank-route-third` (two columns of thre
 ## Targets and results
 
 The bank is signed off: `signoff run signoff/pcache_bank.toml` gives SIGNOFF PASS on run `bank-route-third` at the frozen outline (and gave it on `bank-route-second` at the earlier one).
-The top is not signed off.
+The top is not signed off: its electrical check is open (scan-enable slew, unbuffered ports), and its full run on `top-eco-second` had not ended.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ The top is not signed off.
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
-| Sign-off | SIGNOFF PASS at both levels | bank PASS (27 checks); top FAIL (full run on the first routed top; timing and layout groups on the second and third) | `bank-route-third`, `top-route-first`, `top-route-second`, `top-route-third` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS (27 checks); top not signed off: its full run had not ended, with 21 checks passed (slack, IR, DRC and LVS among them) and electrical open | `bank-route-third`, `top-eco-second` |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
