@@ -29,11 +29,104 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# cells and masters before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+# Only new and resized cells move in legalization, so the routes of every other cell stay valid.
+# Nets on the pins of new, resized or moved cells are routed again. The incremental global route
+# keeps every other net's guides; with the global route stage's layer adjustments it gave no
+# detoured guides on the ECO'd third routed top (the ECO stage's first form, without them, gave
+# 46 nets detoured guides on that top).
+proc legalize_and_route {block before congestion_file} {
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set rerouted [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
+        continue
+      }
+      dict set rerouted [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "fix: [llength $changed] cells added or resized, [dict size $rerouted] nets routed again"
+  global_route -end_incremental -congestion_report_file $congestion_file
 }
+
+proc masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# cells and masters before the repair
+set before [masters $block]
+
+# Every signal port meets a buffer of its own, as sign-off requires. The top's stitch stage
+# buffers no port, and on run top-eco-second 48 ports (the register ring's, the scan enable, the
+# register reset and scan outputs) met logic. A buffer goes beside each such port: an input's
+# port keeps its net, which now feeds the buffer alone; an output's driver keeps its net under a
+# new name, and the buffer drives a new net under the port's name, so that the written netlist
+# names each port's net after the port.
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isCore] && ![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name [$bterm getName]
+  set stem port_buffer_[string map {[ _ ] ""} $name]
+  set inst [odb::dbInst_create $block $port_buffer_master $stem]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set inner [odb::dbNet_create $block ${stem}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    $net rename ${stem}_net
+    set outer [odb::dbNet_create $block $name]
+    $bterm disconnect
+    $bterm connect $outer
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $outer
+  }
+  set box [$bterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  lappend port_buffers $inst
+}
+puts "fix: [llength $port_buffers] port buffers"
 
 # slew first, then setup, then hold in both modes. The clock tree stays as built. The global
 # router starts from the guides in the database, with the global route stage's layer adjustments.
@@ -42,7 +135,9 @@ foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# setup repair removes no buffer, so that the port buffers stay (marked do not touch, they
+# stopped hold repair with RSZ-3009 on a register that drives an output port)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
@@ -50,43 +145,25 @@ read_sdc $::env(SHIFT_SDC_FILE)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 set_dont_use $delay_cells
 
-# only new and resized cells move in legalization, so the routes of every other cell stay valid
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_and_route $block $before $report_dir/congestion_fix.rpt
 
-# nets on the pins of new, resized or moved cells are routed again. The incremental global route
-# keeps every other net's guides; with the global route stage's layer adjustments it gave no
-# detoured guides on the ECO'd third routed top (the ECO stage's first form, without them, gave
-# 46 nets detoured guides on that top).
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-      continue
-    }
-    dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "fix: [llength $changed] cells added or resized, [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_fix.rpt
+# The repair above times the nets that it creates without parasitics (EST-0027). On run
+# top-eco-second the scan enable's new branches to the return network's hold registers and west
+# clock gates left detailed routing at 325 to 340 ps, over the 320 ps slew limit that the repair
+# had met by that count. Every net is therefore timed again from its global route, and slew and
+# capacitance are repaired once more, the new nets now timed from their incremental global route.
+# The scan enable is timed as in the first repair: the shift mode holds it constant.
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+set before [masters $block]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+legalize_and_route $block $before $report_dir/congestion_fix_slew.rpt
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # nets whose guides span more than twice their cells' extent plus 40 um
 set detoured 0
