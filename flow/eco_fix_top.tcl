@@ -128,6 +128,41 @@ foreach bterm [$block getBTerms] {
 }
 puts "fix: [llength $port_buffers] port buffers"
 
+# The scan enable reaches the return network's hold registers and west clock gates over long
+# branches on the resistive lower layers, where the slew comes from the wire: on run
+# top-eco-second these pins left detailed routing at up to 340 ps against the 320 ps limit, and
+# the slew repair, which read them over its margin, left them as they were. Every scan-enable
+# pin over 270 ps at either corner gets, with the others of its net over that figure, a buffer
+# of its own halfway between the net's driver and their centroid, which halves the wire that
+# their slew crosses.
+set se_groups [dict create]
+foreach pin [get_pins -hierarchical */SE] {
+  if {[get_property $pin slew_max] > 270.0} {
+    dict lappend se_groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set se_splits 0
+foreach {net_name pins} $se_groups {
+  set net [get_nets $net_name]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  set x [expr {($x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
+  set y [expr {($y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+  puts [format "fix: %s, %d of its loads over 270 ps, buffer at %.1f %.1f um" $net_name [llength $pins] $x $y]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net -load_pins $pins -location [list $x $y] \
+    -buffer_name se_split_$se_splits -net_name se_split_${se_splits}_net
+  incr se_splits
+}
+puts "fix: $se_splits scan-enable nets split"
+
 # slew first, then setup, then hold in both modes. The clock tree stays as built. The global
 # router starts from the guides in the database, with the global route stage's layer adjustments.
 foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -146,24 +181,6 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_
 set_dont_use $delay_cells
 
 legalize_and_route $block $before $report_dir/congestion_fix.rpt
-
-# The repair above times the nets that it creates without parasitics (EST-0027). On run
-# top-eco-second the scan enable's new branches to the return network's hold registers and west
-# clock gates left detailed routing at 325 to 340 ps, over the 320 ps slew limit that the repair
-# had met by that count. Every net is therefore timed again from its global route, and slew and
-# capacitance are repaired once more, the new nets now timed from their incremental global route.
-# The scan enable is timed as in the first repair: the shift mode holds it constant.
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -violators
-set before [masters $block]
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-legalize_and_route $block $before $report_dir/congestion_fix_slew.rpt
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # nets whose guides span more than twice their cells' extent plus 40 um
 set detoured 0
