@@ -81,7 +81,9 @@ set before [masters $block]
 
 # Every signal port meets a buffer of its own, as sign-off requires. The top's stitch stage
 # buffers no port, and on run top-eco-second 48 ports (the register ring's, the scan enable, the
-# register reset and scan outputs) met logic. A buffer goes beside each such port: an input's
+# register reset and scan outputs) met logic; on run top-eco-third, which buffered those, 36 scan
+# inputs still met a bank's pin with nothing between. A buffer goes beside each port whose net
+# reaches a cell or bank pin other than a buffer's: an input's
 # port keeps its net, which now feeds the buffer alone; an output's driver keeps its net under a
 # new name, and the buffer drives a new net under the port's name, so that the written netlist
 # names each port's net after the port.
@@ -95,7 +97,7 @@ foreach bterm [$block getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isCore] && ![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+    if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
       set logic 1
     }
   }
