@@ -79,6 +79,14 @@ proc masters {block} {
 # cells and masters before the repair
 set before [masters $block]
 
+# The global router starts from the guides in the database, with the global route stage's layer
+# adjustments, before any net is added: a net made before this, as the port buffers' and the
+# scan-enable splits' were on a first form of run top-eco-third, gets no guides and no wires.
+foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+
 # Every signal port meets a buffer of its own, as sign-off requires. The top's stitch stage
 # buffers no port, and on run top-eco-second 48 ports (the register ring's, the scan enable, the
 # register reset and scan outputs) met logic; on run top-eco-third, which buffered those, 36 scan
@@ -165,12 +173,7 @@ foreach {net_name pins} $se_groups {
 }
 puts "fix: $se_splits scan-enable nets split"
 
-# slew first, then setup, then hold in both modes. The clock tree stays as built. The global
-# router starts from the guides in the database, with the global route stage's layer adjustments.
-foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -start_incremental
+# slew first, then setup, then hold in both modes. The clock tree stays as built.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 # setup repair removes no buffer, so that the port buffers stay (marked do not touch, they
 # stopped hold repair with RSZ-3009 on a register that drives an output port)
@@ -222,6 +225,25 @@ puts $channel "$detoured nets with guides over twice their pins' span plus 40 um
 close $channel
 puts "fix: $detoured nets with guides over twice their pins' span plus 40 um"
 
+# every signal net with two pins or more has guides, and after detailed routing a wire
+proc unrouted_nets {block kind} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {($kind eq "guides" && ![llength [$net getGuides]]) || ($kind eq "wire" && [$net getWire] eq "NULL")} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set missing [unrouted_nets $block guides]
+if {[llength $missing]} {
+  error "fix: [llength $missing] signal nets have no guides, first: [lrange $missing 0 4]"
+}
+
 # Left with the other nets' wires, the detailed router reached 1.3 million violations at 40% of
 # its first pass on the ECO'd third routed top (2.6 million on the second routed top), so every
 # signal wire is dropped and routed from the guides, which stay those of the ECO stage on the nets
@@ -232,6 +254,10 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc $report_dir/fix_drc.rpt -verbose 1
+set missing [unrouted_nets $block wire]
+if {[llength $missing]} {
+  error "fix: [llength $missing] signal nets have no wires, first: [lrange $missing 0 4]"
+}
 set channel [open $report_dir/route_violations.txt w]
 puts $channel "detailed route violations [drt::detailed_route_num_drvs] after the last timing repair"
 close $channel
