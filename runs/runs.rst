@@ -23,7 +23,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``bank-route-third``        bank        routed, GDS         +26.5      0.0        +0.9      0         0      57.9% util., 26,576 cells     bank-route-third
 ``top-route-third``         top         routed, ECO         -1321.8    -50097.1   -1.3      0         0      458.46 x 352.62 um            top-route-third
 ``top-eco-second``          top         routed, fix, GDS    +15.7      0.0        +3.5      0         0      458.46 x 352.62 um            top-eco-second
-``top-eco-third``           top         routed, fix, GDS    +18.7      0.0        +4.2      0         0      458.46 x 352.62 um            top-eco-third
+``top-eco-third``           top         routed, fix, GDS    +20.0      0.0        +4.9      0         0      458.46 x 352.62 um            top-eco-third
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 =====================  ==============================================================  ===================
