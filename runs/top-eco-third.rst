@@ -63,6 +63,36 @@ The detailed route ended with no violations after eight passes.
 The worst setup path runs from ``u_request_0.head_valid`` into bank 4 (+20.0 ps); the worst hold path at FF, between two port registers of the return network (``lane[1]...port_line[398]`` to ``lane[0]...port_line[333]``, +4.9 ps).
 ``make top-final-report`` printed these figures and failed on its clock-layer check (671 trunk segments off M6 and M7, pending); its electrical reports list no pin over the slew or capacitance limit in either mode.
 
+Flat timing
+-----------
+
+``make flat-timing FLAT_TOP_SIGNOFF=build/signoff/pcache.electrical`` (4 threads) linked the top's final netlist with the bank's (eight copies), the top's parasitics from a ``signoff run --only electrical`` on this layout (the same extraction that the full run makes) and the bank's from run ``bank-route-third``'s sign-off, in both modes at SS and FF:
+
+.. code-block:: text
+
+   flat timing, func at SS
+   flat_setup_wns_ps 4.37
+   flat_hold_wns_ps 15.88
+   core_clk_insertion_max_ps 538.5
+   core_clk_skew_ps 76.3
+   flat timing, func at FF
+   fail: hold slack -1.5 ps from g_bank[3].u_bank/u_ring_node.counter_copy[95]/QN to g_bank[3].u_bank/u_ring_node.scratch[26]/SI
+   flat_setup_wns_ps 120.71
+   flat_hold_wns_ps -1.53
+   core_clk_insertion_max_ps 352.4
+   core_clk_skew_ps 65.8
+   flat timing, shift at SS
+   flat_setup_wns_ps 848.7
+   flat_hold_wns_ps 15.88
+   flat timing, shift at FF
+   fail: hold slack -1.5 ps from g_bank[3].u_bank/u_ring_node.counter_copy[95]/QN to g_bank[3].u_bank/u_ring_node.scratch[26]/SI
+   flat_setup_wns_ps 925.38
+   flat_hold_wns_ps -1.53
+   flat timing failed in func/FF shift/FF
+
+``core_clk`` reaches its 51,144 sinks between 462.3 and 538.5 ps at SS (bank 2's SRAM clock pins latest), so insertion (at most 595 ps) and skew (at most 100 ps) are met, and setup holds flat by 4.4 ps.
+Hold misses by 1.5 ps at FF on the same scan path inside bank 3 as on run ``top-eco-second``; the top's changes do not reach it, and the bank's margin stays the cause (pending).
+
 First form of the stage
 -----------------------
 

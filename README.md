@@ -4,9 +4,9 @@ worsted-pcache is the pixel-launch parameter cache of one GPU shader engine.
 It takes two attribute requests per cycle from the wave launcher, keeps locked primitives in eight hardened banks of six 256x64 SRAMs each, fetches missing primitives over the primitive ring, and returns two 384-bit attribute lines per cycle to the interpolators.
 It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top level `pcache` around eight copies of the bank `pcache_bank`.
 
-<img src="runs/images/bank-routed-third.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-eco-second.png" width="400" alt="routed top">
+<img src="runs/images/bank-routed-third.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-eco-third.png" width="400" alt="routed top">
 
-The pictures show the routed bank of run `bank-route-third` (two columns of three SRAMs, the logic channel between them, the port edge at the bottom) and the routed top of run `top-eco-second` (eight banks in two rows, the spine between them, the port column on the east edge).
+The pictures show the routed bank of run `bank-route-third` (two columns of three SRAMs, the logic channel between them, the port edge at the bottom) and the routed top of run `top-eco-third` (eight banks in two rows, the spine between them, the port column on the east edge).
 
 ## Targets and results
 
@@ -19,17 +19,17 @@ The top is not signed off: its electrical check is open (scan-enable slew, unbuf
 | Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | bench `+test=workload` |
 | Bank setup slack, routed | 0 ps | +26.5 ps func SS, +876.9 ps shift SS (sign-off) | `bank-route-third` |
 | Bank hold slack, routed | 0 ps | +0.9 ps at FF, +14.1 ps at SS (sign-off) | `bank-route-third` |
-| Top setup slack, routed | 0 ps | +15.7 ps func SS through the bank's views (sign-off's slack check passes), +0.02 ps flat across the hierarchy | `top-eco-second` with `bank-route-third` |
-| Top hold slack, routed | 0 ps | +3.5 ps at FF through the bank's views; -1.4 ps at FF flat, inside bank 3 (the bank alone gives +0.9 ps) | `top-eco-second` with `bank-route-third` |
+| Top setup slack, routed | 0 ps | +20.0 ps func SS through the bank's views, +4.4 ps flat across the hierarchy | `top-eco-third` with `bank-route-third` |
+| Top hold slack, routed | 0 ps | +4.9 ps at FF through the bank's views; -1.5 ps at FF flat, inside bank 3 (the bank alone gives +0.9 ps) | `top-eco-third` with `bank-route-third` |
 | Bank utilization at RTL freeze | 52% | 52.7% placed (59.0% routed) at the earlier outline, moved to 52.0% at the freeze; 57.9% routed at the frozen outline | `bank-route-second`, `bank-route-third` |
 | Channels between banks | at most 12 um | 11.96 um (11.836 um at the frozen outline) | `top-route-second` |
-| SLVT share | at most 28% | 5.9% bank, 3.5% top | `bank-route-third`, `top-eco-second` |
-| Core clock skew across the hierarchy | at most 100 ps | 74.7 ps at SS, 64.7 ps at FF, flat | `top-eco-second` with `bank-route-third` |
-| Core clock insertion across the hierarchy | at most 595 ps at SS | 536.7 ps flat (latest sink; earliest 462 ps) | `top-eco-second` with `bank-route-third` |
+| SLVT share | at most 28% | 5.9% bank, 3.5% top | `bank-route-third`, `top-eco-third` |
+| Core clock skew across the hierarchy | at most 100 ps | 76.3 ps at SS, 65.8 ps at FF, flat | `top-eco-third` with `bank-route-third` |
+| Core clock insertion across the hierarchy | at most 595 ps at SS | 538.5 ps flat (latest sink) | `top-eco-third` with `bank-route-third` |
 | Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.65% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-eco-second` |
-| Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-second` |
-| Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-second` |
-| Clock trunk segments off their layers | 0 | 75 bank, 661 top | `bank-route-third`, `top-eco-second` |
+| Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-third` |
+| Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-third` |
+| Clock trunk segments off their layers | 0 | 75 bank, 671 top | `bank-route-third`, `top-eco-third` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
