@@ -39,4 +39,5 @@ Sign-off run           Verdict                                                  
 ``bank-route-third``   PASS, 27 checks                                                  bank-route-third
 ``top-eco-second``     not ended: 21 checks passed (slack, ir, drc, lvs among them),    top-eco-second
                        electrical open (scan-enable slew, 48 unbuffered ports)
+``top-eco-third``      PASS, 29 checks                                                  top-eco-third
 =====================  ==============================================================  ===================

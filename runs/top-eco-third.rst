@@ -93,6 +93,29 @@ Flat timing
 ``core_clk`` reaches its 51,144 sinks between 462.3 and 538.5 ps at SS (bank 2's SRAM clock pins latest), so insertion (at most 595 ps) and skew (at most 100 ps) are met, and setup holds flat by 4.4 ps.
 Hold misses by 1.5 ps at FF on the same scan path inside bank 3 as on run ``top-eco-second``; the top's changes do not reach it, and the bank's margin stays the cause (pending).
 
+Sign-off
+--------
+
+``signoff run signoff/pcache.toml -j 10 --record``, on the fix stage's database and GDS, with the pending list of commit ``ccb2b70`` (no row for the top's electrical check or record), beside the electrical-only run and the flat timing above; 88 minutes:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, coverage, rtl, bench, gatesim, placement, crossings,
+         mutants, lvs, power, grid, drc, macros, parasitics, electrical, slack, corners, ir,
+         clocks, constrained, exceptions, sdc, routing, levels, goals
+   N/A   frozen, antenna, rebuilt, faults, record (15 figures written to runs/signoff.csv)
+   slack setup/func/SS  0.020015 ns  u_request_0.head_valid/QN to g_bank[4].u_bank/req_prim[13]
+   slack hold/func/FF   0.00488 ns   lane[1]...port_line[398]/QN to lane[0]...port_line[333]/SI
+   electrical           slew 0 pins over (worst 291.4 ps at SS), capacitance 0 over, 0 ports without a buffer
+   ir drop/VDD          0.64843 % (at most 1.2), 4.54 mV inside bank 1
+   ir drop/VSS          0.62186 % (at most 1.2), 4.35 mV inside bank 5
+   power total          349.6 mW on the workload test at TT (each bank at its own run's 41.49 mW)
+   routing              0 of 33576 signal nets open, 0 shorts, 0 violations
+   drc                  the deck on 332 of the die's 1,656 windows
+   SIGNOFF PASS pcache: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off command times the two levels through the bank's Liberty views, and does not judge the project's own checks: flat hold (-1.5 ps inside bank 3) and the clock trunks' layers stay open on their pending rows.
+
 First form of the stage
 -----------------------
 

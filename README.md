@@ -11,7 +11,8 @@ The pictures show the routed bank of run `bank-route-third` (two columns of thre
 ## Targets and results
 
 The bank is signed off: `signoff run signoff/pcache_bank.toml` gives SIGNOFF PASS on run `bank-route-third` at the frozen outline (and gave it on `bank-route-second` at the earlier one).
-The top is not signed off: its electrical check is open (scan-enable slew, unbuffered ports), and its full run on `top-eco-second` had not ended.
+The top gives SIGNOFF PASS too: `signoff run signoff/pcache.toml` on run `top-eco-third` (29 checks).
+The command times the top through the bank's views; the project's own flat timing across both levels still misses hold by 1.5 ps at FF inside bank 3, and the clock trunks leave their layers in places, so those items stay open in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,14 +27,14 @@ The top is not signed off: its electrical check is open (scan-enable slew, unbuf
 | SLVT share | at most 28% | 5.9% bank, 3.5% top | `bank-route-third`, `top-eco-third` |
 | Core clock skew across the hierarchy | at most 100 ps | 76.3 ps at SS, 65.8 ps at FF, flat | `top-eco-third` with `bank-route-third` |
 | Core clock insertion across the hierarchy | at most 595 ps at SS | 538.5 ps flat (latest sink) | `top-eco-third` with `bank-route-third` |
-| Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.65% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-eco-second` |
+| Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.648% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-eco-third` |
 | Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-third` |
 | Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-third` |
 | Clock trunk segments off their layers | 0 | 75 bank, 671 top | `bank-route-third`, `top-eco-third` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
-| Sign-off | SIGNOFF PASS at both levels | bank PASS (27 checks); top not signed off: its full run had not ended, with 21 checks passed (slack, IR, DRC and LVS among them) and electrical open | `bank-route-third`, `top-eco-second` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS (27 checks), top PASS (29 checks) | `bank-route-third`, `top-eco-third` |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
