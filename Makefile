@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 OPENROAD_CHECK = $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 
-.PHONY: all ci test function bench-only bank-early top-early bank-floorplan-check check-reports model signoff
+.PHONY: all ci test function bench-only bank-early top-early bank-floorplan-check check-reports model signoff signoff-bank signoff-top
 
 all: bank-report top-report
 
@@ -43,17 +43,27 @@ model:
 
 # every level from a clean checkout to GDS, then the sign-off command and the own checks. The top
 # is routed against the views of the bank's global-route database while the bank is routed, and
-# its ECO stage then repairs it against the finished bank's views. A failing report or check does
-# not stop the later ones, and the target fails at the end if any failed.
+# its ECO stage then repairs it against the finished bank's views; the bank's final report and
+# sign-off run beside the top's ECO, fix and finish stages, and the top's final report and own
+# checks beside the top's sign-off. A failing report or check does not stop the later ones, and the
+# target fails at the end if any failed.
+SIGNOFF_SIDE_CORES ?= 4
+
 signoff:
 	$(MAKE) bank-grt
 	$(MAKE) -j2 bank-gds top-route
-	$(MAKE) top-gds
 	@failed=""; \
-	for target in bank-final-report top-final-report own-checks own-check-cases; do \
-	  $(MAKE) $$target || failed="$$failed $$target"; \
-	done; \
-	$(SIGNOFF) run signoff/pcache_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache_bank || failed="$$failed pcache_bank"; \
-	$(SIGNOFF) run signoff/pcache.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache || failed="$$failed pcache"; \
+	$(MAKE) -k -j2 top-gds signoff-bank || failed="$$failed top-gds/signoff-bank"; \
+	$(MAKE) -k -j4 signoff-top top-final-report own-checks own-check-cases \
+	  || failed="$$failed signoff-top/top-final-report/own-checks"; \
 	$(MAKE) flat-timing flat-timing-case || failed="$$failed flat-timing"; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+# the bank's final report, then its sign-off run, which runs even if the report failed
+signoff-bank: $(BANK_BUILD)/final.gds
+	@status=0; $(MAKE) bank-final-report || status=1; \
+	$(SIGNOFF) run signoff/pcache_bank.toml -j $(SIGNOFF_SIDE_CORES) --out build/signoff/pcache_bank || status=1; \
+	exit $$status
+
+signoff-top: $(TOP_BUILD)/final.gds
+	$(SIGNOFF) run signoff/pcache.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache
