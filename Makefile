@@ -65,5 +65,6 @@ signoff-bank: $(BANK_BUILD)/final.gds
 	$(SIGNOFF) run signoff/pcache_bank.toml -j $(SIGNOFF_SIDE_CORES) --out build/signoff/pcache_bank || status=1; \
 	exit $$status
 
-signoff-top: $(TOP_BUILD)/final.gds
+# the sign-off run reads the bank's views at all three corners, and the top's stages only SS and FF
+signoff-top: $(TOP_BUILD)/final.gds bank-views
 	$(SIGNOFF) run signoff/pcache.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache
