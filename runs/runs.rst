@@ -24,20 +24,24 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``top-route-third``         top         routed, ECO         -1321.8    -50097.1   -1.3      0         0      458.46 x 352.62 um            top-route-third
 ``top-eco-second``          top         routed, fix, GDS    +15.7      0.0        +3.5      0         0      458.46 x 352.62 um            top-eco-second
 ``top-eco-third``           top         routed, fix, GDS    +20.0      0.0        +4.9      0         0      458.46 x 352.62 um            top-eco-third
+``make-signoff-first``      bank        routed, GDS         +29.9      0.0        +5.7      0         0      59.6% util., 27,831 cells     make-signoff-first
+``make-signoff-first``      top         routed, fix, GDS    -44.9      -65.1      +5.1      0         0      458.46 x 352.62 um            make-signoff-first
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
-=====================  ==============================================================  ===================
-Sign-off run           Verdict                                                         Record
-=====================  ==============================================================  ===================
-``bank-route-first``   FAIL: mutants, crossings, record; open: slack, electrical        bank-route-first
-``top-route-first``    FAIL: crossings, power, ir, parasitics, slack, electrical,      top-route-first
-                       levels, record
-``bank-route-second``  PASS, 27 checks                                                  bank-route-second
-``top-route-second``   timing and layout groups: FAIL: ir, slack, electrical             top-route-second
-``top-route-third``    timing group: open slack, electrical; layout group: 4 passed,   top-route-third
-                       power and ir could not run without the bank's GDS
-``bank-route-third``   PASS, 27 checks                                                  bank-route-third
-``top-eco-second``     not ended: 21 checks passed (slack, ir, drc, lvs among them),    top-eco-second
-                       electrical open (scan-enable slew, 48 unbuffered ports)
-``top-eco-third``      PASS, 29 checks                                                  top-eco-third
-=====================  ==============================================================  ===================
+======================  ==============================================================  ===================
+Sign-off run            Verdict                                                         Record
+======================  ==============================================================  ===================
+``bank-route-first``    FAIL: mutants, crossings, record; open: slack, electrical        bank-route-first
+``top-route-first``     FAIL: crossings, power, ir, parasitics, slack, electrical,      top-route-first
+                        levels, record
+``bank-route-second``   PASS, 27 checks                                                  bank-route-second
+``top-route-second``    timing and layout groups: FAIL: ir, slack, electrical             top-route-second
+``top-route-third``     timing group: open slack, electrical; layout group: 4 passed,   top-route-third
+                        power and ir could not run without the bank's GDS
+``bank-route-third``    PASS, 27 checks                                                  bank-route-third
+``top-eco-second``      not ended: 21 checks passed (slack, ir, drc, lvs among them),    top-eco-second
+                        electrical open (scan-enable slew, 48 unbuffered ports)
+``top-eco-third``       PASS, 29 checks                                                  top-eco-third
+``make-signoff-first``  bank: FAIL on record alone, then PASS, 28 checks, after          make-signoff-first
+                        ``--record``; top: 12 passed, 17 stopped on a missing view
+======================  ==============================================================  ===================

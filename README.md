@@ -12,6 +12,7 @@ The pictures show the routed bank of run `bank-route-third` (two columns of thre
 
 The bank is signed off: `signoff run signoff/pcache_bank.toml` gives SIGNOFF PASS on run `bank-route-third` at the frozen outline (and gave it on `bank-route-second` at the earlier one).
 The top gives SIGNOFF PASS too: `signoff run signoff/pcache.toml` on run `top-eco-third` (29 checks).
+`make signoff` from a clean checkout (run `make-signoff-first`) rebuilt both levels to GDS: its bank, with the flow's hold margin of 12 ps, gives SIGNOFF PASS (28 checks, +29.9 ps setup, +5.7 ps hold at FF), but its top misses setup by 44.9 ps at SS, since one late group of registers set the clock tree's balancing target 41 ps high, and its top sign-off stopped in 17 checks on a bank view that the target did not build (fixed since). So the signed-off top of run `top-eco-third`, whose stages before the ECO ran on earlier commits, is not yet what the flow builds from scratch (pending `top_setup_clean_build`).
 The command times the top through the bank's views; the project's own flat timing across both levels still misses hold by 1.5 ps at FF inside bank 3, and the clock trunks leave their layers in places, so those items stay open in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
@@ -30,7 +31,7 @@ The command times the top through the bank's views; the project's own flat timin
 | Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.648% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-eco-third` |
 | Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-third` |
 | Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-third` |
-| Clock trunk segments off their layers | 0 | 75 bank, 671 top | `bank-route-third`, `top-eco-third` |
+| Clock trunk segments off their layers | 0 | 75 bank, 671 top (74 bank, 697 top from a clean checkout) | `bank-route-third`, `top-eco-third` (`make-signoff-first`) |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
