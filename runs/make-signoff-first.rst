@@ -103,6 +103,7 @@ Flat timing then stopped at once on each of its four sessions, since the top's e
 
 In the clone, ``make bank-views`` then wrote the typical view (55 s) and ``signoff run signoff/pcache.toml --only`` on the 17 checks that had stopped ran into a folder of its own (``-j 14``).
 When this record was written it had passed size, structure, equiv, rtl, gatesim, crossings, macros and power, and was still running the timing checks (slack, corners, parasitics, clocks, electrical, sdc, constrained, exceptions) and ir; the flow's own report gives the top's setup miss above, so ``slack`` cannot pass on this layout.
+Its last state seen added corners and ir (PASS) and electrical (FAIL, 11 of 13 items) and slack (FAIL, 29 of 30 items, the setup miss above); the machine was then replaced, and the run's end, its report and the cause of the two electrical failures were never read.
 The top's figures were not recorded: ``runs/signoff.csv`` keeps those of run ``top-eco-third``, the last top that passed.
 
 Pictures
