@@ -80,6 +80,10 @@ set stages [expr {int(ceil(double($middle_x - $first_x) / $trunk_spacing))}]
 # a gate whose registers spread wider than gate_span is copied, one copy for each part of its
 # registers, bisected at the median across the longer side. The wide port-column gates otherwise
 # got a subtree two levels deeper than the rest, and the tree was balanced to its latest group.
+# Small gates split too: a part of 52 registers, two of them near the die's south edge and the
+# rest in the spine, once got a subtree a level deeper than its neighbours, a spread of 97 ps and
+# a mean of 523.7 ps against 509.9 ps for the third latest group, which set the target for the
+# whole block.
 set gate_span [expr {$::env(GATE_SPAN) * $dbu}]
 proc split_registers {iterms} {
   set xs {}
@@ -91,7 +95,7 @@ proc split_registers {iterms} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $::gate_span || [llength $iterms] < 64} {
+  if {max($width, $height) <= $::gate_span || [llength $iterms] < 2} {
     return [list $iterms]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -140,16 +144,18 @@ foreach iterm [$clock_net getITerms] {
       [$copy findITerm GCLK] connect $output
       incr split_count
     }
-    set sum_x 0
-    set sum_y 0
+    # each copy goes to the median of its registers, which a few far ones do not pull away
+    set xs {}
+    set ys {}
     foreach register $part {
       $register disconnect
       $register connect $output
       lassign [centre [[$register getInst] getBBox]] x y
-      incr sum_x $x
-      incr sum_y $y
+      lappend xs $x
+      lappend ys $y
     }
-    $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    set middle [expr {[llength $part] / 2}]
+    $copy setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
     $copy setPlacementStatus PLACED
   }
   if {[llength $parts] > 1} {
@@ -399,47 +405,94 @@ proc group_mean {group} {
   return [expr {$total / [llength $registers] + $offset}]
 }
 
-# The target is the latest group at the start. A group gets a buffer while it is early by more
-# than half the delay that a buffer has added so far on average, so that no group overshoots
-# the target by more than that half.
+# clusters: a group's registers by the cell that drives their clock pins
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc clusters_of {registers} {
+  set clusters [dict create]
+  foreach iterm $registers {
+    dict lappend clusters [driver_of [$iterm getNet]] $iterm
+  }
+  return $clusters
+}
+
+# Delay buffers go ahead of each unit's load pin while the unit is early by more than half the
+# delay that a buffer has added so far on average, so that none overshoots the target by more than
+# that half.
+proc balance {units target label} {
+  global step steps added
+  set means [lmap unit $units {group_mean $unit}]
+  for {set round 0} {$round < 16} {incr round} {
+    set delayed {}
+    foreach unit $units mean $means index [lsearch -all $units *] {
+      if {$target - $mean <= $step / 2} {
+        continue
+      }
+      set load [lindex $unit 1]
+      lassign [centre [[$load getInst] getBBox]] x y
+      set net [add_buffer clkdelay_$added $::env(DELAY_BUFFER) $x [expr {$y + $::dbu}] [$load getNet]]
+      $load disconnect
+      $load connect $net
+      incr added
+      lappend delayed $index
+    }
+    if {![llength $delayed]} {
+      break
+    }
+    estimate_parasitics -placement
+    set before $means
+    set means [lmap unit $units {group_mean $unit}]
+    foreach index $delayed {
+      lappend steps [expr {[lindex $means $index] - [lindex $before $index]}]
+    }
+    set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    puts [format "%s round %d: %d delayed, %.1f ps a buffer, latest now %.1f ps, target %.1f ps" \
+      $label $round [llength $delayed] $step [tcl::mathfunc::max {*}$means] $target]
+  }
+}
+
 unset_dont_touch $trunk_nets
-set delay_buffer $::env(DELAY_BUFFER)
 set step 25.0
 set steps {}
 set added 0
 estimate_parasitics -placement
 set means [lmap group $groups {group_mean $group}]
-set target [tcl::mathfunc::max {*}$means]
 foreach group $groups mean $means {
   puts [format "group %-60s %4d registers, mean %6.1f ps" [lindex $group 0] [llength [lindex $group 2]] $mean]
 }
-for {set round 0} {$round < 16} {incr round} {
-  set delayed {}
-  foreach group $groups mean $means index [lsearch -all $groups *] {
-    if {$target - $mean <= $step / 2} {
+
+# groups
+# every group is brought to the latest group's mean
+set target [tcl::mathfunc::max {*}$means]
+balance $groups $target "group balance"
+
+# clusters
+# the tree builder's subtrees leave some clusters of a group earlier than the rest; each cluster
+# below a buffer of its own is brought to the same target by delay buffers ahead of that buffer
+set clusters {}
+foreach group $groups {
+  lassign $group name - registers offset
+  set parts [clusters_of $registers]
+  if {$offset || [dict size $parts] < 2} {
+    continue
+  }
+  dict for {driver iterms} $parts {
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [lsearch $tree_cells $driver] >= 0} {
       continue
     }
-    set load [lindex $group 1]
-    lassign [centre [[$load getInst] getBBox]] x y
-    set net [add_buffer clkdelay_$added $delay_buffer $x [expr {$y + $::dbu}] [$load getNet]]
-    $load disconnect
-    $load connect $net
-    incr added
-    lappend delayed $index
+    lappend clusters [list "cluster [$driver getName]" [$driver findITerm A] $iterms 0]
   }
-  if {![llength $delayed]} {
-    break
-  }
-  estimate_parasitics -placement
-  set before $means
-  set means [lmap group $groups {group_mean $group}]
-  foreach index $delayed {
-    lappend steps [expr {[lindex $means $index] - [lindex $before $index]}]
-  }
-  set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
-  puts [format "balance round %d: %d groups delayed, %.1f ps a buffer, latest group now %.1f ps, target %.1f ps" \
-    $round [llength $delayed] $step [tcl::mathfunc::max {*}$means] $target]
 }
+puts "[llength $clusters] clusters below buffers of their own"
+balance $clusters $target "cluster balance"
+
 detailed_placement
 estimate_parasitics -placement
 set_dont_touch [lmap inst $tree_cells {get_cells [$inst getName]}]
@@ -449,11 +502,17 @@ set report [open $report_dir/cts_groups.txt w]
 foreach group $groups {
   lassign $group name - registers offset
   set times [lmap iterm $registers {arrival $iterm}]
-  puts $report [format "%-60s %5d registers, mean %6.1f ps, spread %5.1f ps%s" $name [llength $registers] \
-    [group_mean $group] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+  set cluster_means {}
+  dict for {driver iterms} [clusters_of $registers] {
+    lappend cluster_means [group_mean [list - - $iterms 0]]
+  }
+  puts $report [format "%-60s %5d registers, mean %6.1f ps, spread %5.1f ps, %3d clusters %6.1f to %6.1f ps%s" \
+    $name [llength $registers] [group_mean $group] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $cluster_means] \
+    [tcl::mathfunc::min {*}$cluster_means] [tcl::mathfunc::max {*}$cluster_means] \
     [expr {$offset ? [format ", %.1f ps of it inside the bank" $offset] : ""}]]
 }
-puts $report "delay buffers $added"
+puts $report [format "target %.1f ps, delay buffers %d" $target $added]
 close $report
 report_clock_skew -digits 1
 report_clock_latency -digits 1
