@@ -27,7 +27,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``top-eco-third``           top         routed, fix, GDS    +20.0      0.0        +4.9      0         0      458.46 x 352.62 um            top-eco-third
 ``make-signoff-first``      bank        routed, GDS         +29.9      0.0        +5.7      0         0      59.6% util., 27,831 cells     make-signoff-first
 ``make-signoff-first``      top         routed, fix, GDS    -44.9      -65.1      +5.1      0         0      458.46 x 352.62 um            make-signoff-first
-``top-cts-second``          top         routed, early view  +9.4 grt   0.0        +5.0 grt  0         0      458.46 x 352.62 um            top-cts-second
+
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ======================  ==============================================================  ===================

@@ -1,9 +1,9 @@
 Top clock tree, second design
 =============================
 
-Run ``top-cts-second`` rebuilt the top from a clean build folder with the tree stage of commit ``43c1717`` and took it through detailed routing against the bank's early views (written from the bank's global-route database of the same build).
+Run ``top-cts-second`` rebuilt both levels from a clean build folder with the flow of commit ``43c1717`` (the new tree stage): the top through detailed routing against the bank's early views (written from the bank's global-route database of the same build), then through its ECO and fix stages against the views of the finished bank.
 It answers the setup miss of run ``make-signoff-first`` (pending ``top_setup_clean_build``), whose cause lay in the tree stage.
-Every stage ran with ``TOP_THREADS=4``, the bank's stages with ``FLOW_THREADS=8``.
+The top's stages ran with ``TOP_THREADS=4`` up to detailed routing and with ``TOP_THREADS=11`` in the ECO and fix stages; the bank's stages ran with ``FLOW_THREADS=8``.
 
 What changed in the tree stage
 ------------------------------
@@ -42,3 +42,40 @@ Detailed route
 
 The route stage (43 min) finished with 0 violations.
 The project's clock-layer check counts 880 segments of the 609 trunk nets off M6 and M7 on this route, which has no session that routes the trunks alone (697 on the smaller tree of run ``make-signoff-first``).
+
+ECO, fix and final report
+-------------------------
+
+The bank finished its three trunk sessions (69 min) and detailed route (87 min), and its views were written one corner a session.
+``make top-fix TOP_THREADS=11`` then ran the ECO stage (21 min) and the fix stage (18 min), and ``make top-final-report`` the finish and the report of each mode.
+
+.. code-block:: text
+
+   routed top against the finished bank's views, extracted parasitics
+   entering the ECO stage     setup -42.9 ps SS (TNS -115.1 ps), hold -3.7 ps
+   entering the fix stage     setup -16.1 ps SS (TNS -35.4 ps), hold -2.6 ps
+   fix stage repair           175 slew buffers on 180 nets, 27 cells resized for setup (20 to another Vt),
+                              271 hold buffers, 17 scan-enable nets split; 609 cells added or resized,
+                              1,191 nets routed again, 0 routing violations
+
+   final report
+   mode func, parasitics extracted from the routed database
+   setup slow: worst slack 16.7 ps, total negative slack 0.0 ps
+   hold slow: worst slack 13.7 ps, total negative slack 0.0 ps
+   hold fast: worst slack 0.2 ps, total negative slack 0.0 ps
+   mode shift, parasitics extracted from the routed database
+   setup slow: worst slack 874.5 ps, total negative slack 0.0 ps
+   hold slow: worst slack 41.9 ps, total negative slack 0.0 ps
+   hold fast: worst slack 16.1 ps, total negative slack 0.0 ps
+   slow core_clk: 4328 top registers, insertion min 515.7 mean 541.5 max 567.9 ps
+   slow core_clk: bank registers 519.4 to 543.6 ps, spread 24.1 ps
+   standard cell area 4610.4 um2 in 29342 cells, 1708418 filler cells
+   SLVT cells 934 of 29342, 3.2%
+   detailed route violations 0 after the last timing repair
+   padding_violations 0
+   clock_trunk_segments_off_layer 884
+   reserved_track_offenders 0
+
+Setup at SS went from -44.9 ps on run ``make-signoff-first`` to +16.7 ps, and the latest top register from 607.2 to 567.9 ps.
+Hold at FF is met by 0.2 ps, against the fix stage's 5 ps margin.
+The final report's make target failed on its clock-layer check (884 segments), which is pending as ``top_clock_trunk_layers``.
