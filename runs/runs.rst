@@ -6,7 +6,6 @@ The first runs used the flow of the commit that follows them in the history (``5
 WNS and hold are the flow's final report at SS and FF, and a sign-off verdict is that of a full ``signoff run`` on the same layout.
 Slack figures are at the slow corner (SS) with 5% derates on cells and nets, 10% on the SRAMs, and 30 ps setup uncertainty.
 Before the clock tree, clocks are ideal and hold is shown against the 8 ps hold uncertainty only.
-A figure marked grt is the global route stage's own, on global-route parasitics, for a top routed only against the bank's early views.
 Figures through the SRAMs rest on their typical-only view and are estimates.
 
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
@@ -27,7 +26,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``top-eco-third``           top         routed, fix, GDS    +20.0      0.0        +4.9      0         0      458.46 x 352.62 um            top-eco-third
 ``make-signoff-first``      bank        routed, GDS         +29.9      0.0        +5.7      0         0      59.6% util., 27,831 cells     make-signoff-first
 ``make-signoff-first``      top         routed, fix, GDS    -44.9      -65.1      +5.1      0         0      458.46 x 352.62 um            make-signoff-first
-
+``top-cts-second``          top         routed, fix, GDS    +16.7      0.0        +0.2      0         0      458.46 x 352.62 um            top-cts-second
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ======================  ==============================================================  ===================
