@@ -85,9 +85,9 @@ Trial: the top's trunks routed alone (not in the flow)
 
 On a copy of this run's global-route database, the bank's trunk script, given the top's clock layers (M6 and M7) and the bank as a block whose clock pin ends a trunk, routed the 609 trunk nets alone in three sessions (12, 14 and 12 min at 4 threads; 532 and then 543 nets kept after the first two).
 The project's clock-layer check counted 201 segments off layer after the first session and 107 after the third, against 880 on this run's route stage without the sessions.
-The route stage then routed the other nets around them with 0 violations (37 min).
+The route stage then routed the other nets around them with 0 violations (37 min, 4 threads).
 
 The ECO stage drops every signal wire and routes again from scratch, so the sessions' work would not reach the final layout.
-The trial therefore also kept the wires of the clock nets whose pins the repair left alone (1,051 nets, whose guides the stage already keeps).
-The ECO's detailed route then reached 108,401 violations at the end of its first pass and stopped on broken connectivity (DRT-0206) on 13 nets between delay buffers (such as ``clkdelay_277_net``).
+The trial therefore also kept the wires of the clock nets whose pins the repair left alone (1,055 nets, whose guides the stage already keeps).
+The ECO's detailed route then reached 108,401 violations at the end of its first pass and stopped on broken connectivity (DRT-0206) on 37 clock nets, trunks and leaf nets alike (such as ``clkdelay_277_net``, ``clkh_west_net`` and leaf nets below the taps).
 Its cause was not looked into; these script changes were not committed, and the pending item ``top_clock_trunk_layers`` stays open.
