@@ -91,3 +91,36 @@ The ECO stage drops every signal wire and routes again from scratch, so the sess
 The trial therefore also kept the wires of the clock nets whose pins the repair left alone (1,055 nets, whose guides the stage already keeps).
 The ECO's detailed route then reached 108,401 violations at the end of its first pass and stopped on broken connectivity (DRT-0206) on 37 clock nets, trunks and leaf nets alike (such as ``clkdelay_277_net``, ``clkh_west_net`` and leaf nets below the taps).
 Its cause was not looked into; these script changes were not committed, and the pending item ``top_clock_trunk_layers`` stays open.
+
+Bank, sign-off and flat timing
+------------------------------
+
+The bank of this run, built by the same committed bank flow as run ``make-signoff-first``, repeated that run's figures exactly: +29.9 ps setup at SS, +5.7 ps hold at FF, 74 trunk segments off M5 and M6.
+``make signoff-bank SIGNOFF_SIDE_CORES=6`` gave SIGNOFF PASS pcache_bank (28 checks, ``record`` within 2% of ``runs/signoff.csv``); its make target failed on the bank's final report, on the same clock-layer check.
+
+``make signoff-top SIGNOFF_CORES=4`` ran the top's sign-off on this layout:
+
+.. code-block:: text
+
+   PASS lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, placement, crossings, lvs,
+        grid, macros, power, mutants, electrical (13 of 13), parasitics, slack (30 of 30), corners, ir,
+        exceptions, constrained, sdc, routing
+   FAIL clocks       14 of 16 items passed
+        fail slew/func/TT: 73.917 ps (at most 60), u_return_network.lane[1].u_lane.spine_line[364]/CLK; 1 of 4552 pins over
+        fail slew/shift/TT: the same pin
+
+The pin's register sits at (432.6, 111.8) um, about 50 um from the seven other registers of its leaf net (at x 354 to 385 um, y 155 to 165 um), which a BUFx8 at (384.2, 148.0) um drives: its gate copy (``lane[1]...u_spine_gate.u_icg_part5``) kept it, since the copy's registers spread less than the 80 um gate span.
+The electrical check, which failed in 2 items on run ``make-signoff-first``, passed.
+
+``make flat-timing`` on the two sign-off runs' netlists and parasitics:
+
+.. code-block:: text
+
+   func SS   setup -4.93 ps   u_request_0.head[42]/QN to g_bank[4].u_bank/u_tag_stage.tag_equal[5]/D
+   func FF   hold  +0.22 ps
+   core_clk at SS: insertion 499.5 to 571.6 ps (mean 535.2), skew 72.0 ps; at FF skew 63.7 ps
+   shift     no failure
+
+The flat setup miss launches from a port-column register whose clock passes eight BUFx2 delay buffers after the port node (592 ps late at SS) and captures in bank 4 behind four delay buffers and the bank's own tree (499 ps early); the two clocks share only the trunk up to ``clktrunk_3``, so the 5% early and late derates act on about 480 ps of separate path, and the reconvergence credit is 17.7 ps.
+Through the bank's views the same paths meet setup by 16.7 ps.
+Both new items stand in ``signoff/pending`` (``top_clock_slew_clean_build``, ``flat_setup``); ``flat_hold`` is met on this pair (+0.2 ps) and left the list.
