@@ -76,6 +76,11 @@ The bank finished its three trunk sessions (69 min) and detailed route (87 min),
    clock_trunk_segments_off_layer 884
    reserved_track_offenders 0
 
+.. image:: images/top-routed-cts-second.png
+   :width: 480
+
+The picture was drawn by ``make top-images`` from the top's GDS after the fix stage.
+
 Setup at SS went from -44.9 ps on run ``make-signoff-first`` to +16.7 ps, and the latest top register from 607.2 to 567.9 ps.
 Hold at FF is met by 0.2 ps, against the fix stage's 5 ps margin.
 The final report's make target failed on its clock-layer check (884 segments), which is pending as ``top_clock_trunk_layers``.
