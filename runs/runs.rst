@@ -45,4 +45,6 @@ Sign-off run            Verdict                                                 
 ``top-eco-third``       PASS, 29 checks                                                  top-eco-third
 ``make-signoff-first``  bank: FAIL on record alone, then PASS, 28 checks, after          make-signoff-first
                         ``--record``; top: 12 passed, 17 stopped on a missing view
+``top-cts-second``      bank: PASS, 28 checks; top: FAIL: clocks (one pin's slew), and   top-cts-second
+                        levels and record until the bank had its own run, then PASS
 ======================  ==============================================================  ===================

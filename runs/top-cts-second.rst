@@ -110,9 +110,17 @@ The bank of this run, built by the same committed bank flow as run ``make-signof
    PASS lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, placement, crossings, lvs,
         grid, macros, power, mutants, electrical (13 of 13), parasitics, slack (30 of 30), corners, ir,
         exceptions, constrained, sdc, routing
+        drc (332 of 1,656 windows), goals
    FAIL clocks       14 of 16 items passed
         fail slew/func/TT: 73.917 ps (at most 60), u_return_network.lane[1].u_lane.spine_line[364]/CLK; 1 of 4552 pins over
         fail slew/shift/TT: the same pin
+   FAIL levels       pcache_bank: no run of its own has judged this GDS
+   FAIL record       power_mw: 18.213, recorded as 349.64
+   SIGNOFF FAIL pcache (not signed off): 27 passed; failed: clocks, levels, record
+
+The top's run was started (at 19:35) before the bank's (at 20:05), so its power check found no bank run to count each copy's power from, and its levels check no bank run on this GDS; ``make signoff`` runs the bank's first.
+``signoff run signoff/pcache.toml --only levels,power,record -j 12`` into a folder of its own, after the bank's run, gave PASS on all three (power 350.24 mW with each bank at the 41.5 mW of its own run, within 2% of the recorded 349.64 mW).
+So ``clocks`` is the one check that this layout fails.
 
 The pin's register sits at (432.6, 111.8) um, about 50 um from the seven other registers of its leaf net (at x 354 to 385 um, y 155 to 165 um), which a BUFx8 at (384.2, 148.0) um drives: its gate copy (``lane[1]...u_spine_gate.u_icg_part5``) kept it, since the copy's registers spread less than the 80 um gate span.
 The electrical check, which failed in 2 items on run ``make-signoff-first``, passed.

@@ -13,7 +13,7 @@ The pictures show the routed bank of run `bank-route-third` (two columns of thre
 The bank is signed off: `signoff run signoff/pcache_bank.toml` gives SIGNOFF PASS on run `bank-route-third` at the frozen outline (and gave it on `bank-route-second` at the earlier one).
 The top gives SIGNOFF PASS too: `signoff run signoff/pcache.toml` on run `top-eco-third` (29 checks).
 `make signoff` from a clean checkout (run `make-signoff-first`) rebuilt both levels to GDS: its bank gives SIGNOFF PASS (28 checks, +29.9 ps setup, +5.7 ps hold at FF), but its top missed setup by 44.9 ps at SS, since one late group of registers set the clock tree's balancing target.
-The tree stage now splits such groups and balances clusters as well as groups; run `top-cts-second` rebuilt both levels with it from a clean build folder: the bank repeated its figures exactly and gave SIGNOFF PASS again, and the top meets setup by 16.7 ps at SS and hold by 0.2 ps at FF through the bank's views, but its sign-off fails `clocks` on one pin (73.9 ps clock slew at TT against 60 ps, a register 50 um from the rest of its leaf net), and flat timing across both levels misses setup by 4.9 ps at SS (pending `top_clock_slew_clean_build` and `flat_setup`).
+The tree stage now splits such groups and balances clusters as well as groups; run `top-cts-second` rebuilt both levels with it from a clean build folder: the bank repeated its figures exactly and gave SIGNOFF PASS again, and the top meets setup by 16.7 ps at SS and hold by 0.2 ps at FF through the bank's views, but its sign-off fails `clocks`, and only that check, on one pin (73.9 ps clock slew at TT against 60 ps, a register 50 um from the rest of its leaf net), and flat timing across both levels misses setup by 4.9 ps at SS (pending `top_clock_slew_clean_build` and `flat_setup`).
 So the signed-off top of run `top-eco-third`, whose stages before the ECO ran on earlier commits, is not yet what the flow builds from scratch.
 The clock trunks leave their layers in places at both levels (pending).
 
@@ -37,7 +37,7 @@ The clock trunks leave their layers in places at both levels (pending).
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
-| Sign-off | SIGNOFF PASS at both levels | bank PASS (27 checks), top PASS (29 checks); from a clean build bank PASS (28 checks), top FAIL on `clocks` only | `bank-route-third`, `top-eco-third`; `top-cts-second` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS (27 checks), top PASS (29 checks); from a clean build bank PASS (28 checks), top FAIL on `clocks` alone (27 checks passed) | `bank-route-third`, `top-eco-third`; `top-cts-second` |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
