@@ -24,6 +24,25 @@ file delete $spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+
+# Bank view allowance. A bank's timing view folds its clock tree and the logic ahead of its first
+# registers into one setup figure, without the derates, so a path into a bank meets setup through
+# the views by more than across the hierarchy: on run top-cts-second the worst flat path (the port
+# column's request head to bank 4's tag compare) met setup by 16.7 ps through the views and missed
+# it by 4.9 ps flat, 21.6 ps apart. The repair here asks every path into a bank for
+# BANK_VIEW_ALLOWANCE more, as setup uncertainty on the banks' clock pins, which replaces the
+# clock's own there. Sign-off's constraints are not changed.
+set channel [open $::env(SDC_FILE)]
+set sdc_text [read $channel]
+close $channel
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]} $sdc_text -> setup_uncertainty]} {
+  error "fix: no setup uncertainty for all clocks in $::env(SDC_FILE)"
+}
+set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == pcache_bank" *] -filter "name == core_clk"]
+if {[llength $bank_clock_pins] != 8} {
+  error "fix: expected eight bank clock pins, found [llength $bank_clock_pins]"
+}
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $::env(BANK_VIEW_ALLOWANCE)}] $bank_clock_pins
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -172,6 +191,58 @@ foreach {net_name pins} $se_groups {
   incr se_splits
 }
 puts "fix: $se_splits scan-enable nets split"
+
+# Clock slew. The tree builder can leave a register far from the others on its leaf net: on run
+# top-cts-second one register sat about 50 um from the seven others of its net and 85 um from the
+# net's buffer, and its clock pin read 73.9 ps at the typical corner against sign-off's 60 ps
+# (84.8 ps at the slow corner; the next worst, on the same net, read 66.1 there and 53.2 typical).
+# Every register clock pin over CLOCK_SLEW_LIMIT at the slow corner marks its net; the load
+# furthest from the net's driver, with the loads within 20 um of it, gets a buffer of its own
+# halfway between the driver and them, which takes the long branch off the net.
+set clock_splits 0
+set clock_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $::env(CLOCK_SLEW_LIMIT)} {
+    dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+foreach net_name [dict keys $clock_nets] {
+  set net [get_nets $net_name]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  lassign [lindex [lsort -real -decreasing -index 3 $loads] 0] - far_x far_y far_distance
+  set group {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load pin x y
+    if {abs($x - $far_x) + abs($y - $far_y) <= 20 * $dbu} {
+      lappend group $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $group] == [llength $loads]} {
+    puts "fix: $net_name over the clock slew limit with every load near the furthest, left as it is"
+    continue
+  }
+  set x [expr {($driver_x + $sum_x / [llength $group]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $group]) / 2.0 / $dbu}]
+  puts [format "fix: %s over the clock slew limit, %d of its %d loads from %.1f um away on a buffer at %.1f %.1f um" \
+    $net_name [llength $group] [llength $loads] [expr {double($far_distance) / $dbu}] $x $y]
+  insert_buffer -buffer_cell $::env(CLOCK_SPLIT_BUFFER) -net $net -load_pins $group -location [list $x $y] \
+    -buffer_name clock_split_$clock_splits -net_name clock_split_${clock_splits}_net
+  incr clock_splits
+}
+puts "fix: $clock_splits clock nets split"
 
 # slew first, then setup, then hold in both modes. The clock tree stays as built.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
