@@ -19,6 +19,13 @@ set spef $build_dir/11_fix_in.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+# Nets that the edits below change are estimated from placement; the others keep the extracted
+# parasitics. Without this, repair_design and insert_buffer left the extracted network of a
+# changed net in place: on run top-fix-second a slew buffer took a register's long output wire
+# away, while the repair still timed the register's output with that wire's 18 fF (61 ps at FF
+# against 32 ps), and the routed top then missed hold by 1.0 ps on a path that the hold repair
+# had seen at over 30 ps. repair_timing sets its own source on a routed design.
+est::set_parasitics_src placement
 file delete $spef
 
 set ::clock_tree_built 1
@@ -197,8 +204,12 @@ puts "fix: $se_splits scan-enable nets split"
 # net's buffer, and its clock pin read 73.9 ps at the typical corner against sign-off's 60 ps
 # (84.8 ps at the slow corner; the next worst, on the same net, read 66.1 there and 53.2 typical).
 # Every register clock pin over CLOCK_SLEW_LIMIT at the slow corner marks its net; the load
-# furthest from the net's driver, with the loads within 20 um of it, gets a buffer of its own
-# halfway between the driver and them, which takes the long branch off the net.
+# furthest from the net's driver, with the loads within 20 um of it, moves to a copy of the net's
+# buffer, fed from that buffer's own input net and placed halfway between the buffer and them, so
+# that they pass as many tree levels as the rest of the net. On run top-fix-second a BUFx4 put in
+# series on the leaf net instead, halfway to the load, met the slew limit (48.6 ps at TT at worst
+# after it) but made that register the latest sink of the block, 593.1 ps at SS against 569.0 ps
+# for the next, and 598.6 ps on run top-fix-third, over the 595 ps limit.
 set clock_splits 0
 set clock_nets [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -234,12 +245,34 @@ foreach net_name [dict keys $clock_nets] {
     puts "fix: $net_name over the clock slew limit with every load near the furthest, left as it is"
     continue
   }
-  set x [expr {($driver_x + $sum_x / [llength $group]) / 2.0 / $dbu}]
-  set y [expr {($driver_y + $sum_y / [llength $group]) / 2.0 / $dbu}]
-  puts [format "fix: %s over the clock slew limit, %d of its %d loads from %.1f um away on a buffer at %.1f %.1f um" \
-    $net_name [llength $group] [llength $loads] [expr {double($far_distance) / $dbu}] $x $y]
-  insert_buffer -buffer_cell $::env(CLOCK_SPLIT_BUFFER) -net $net -load_pins $group -location [list $x $y] \
-    -buffer_name clock_split_$clock_splits -net_name clock_split_${clock_splits}_net
+  set driver_inst [sta::sta_to_db_inst [$driver instance]]
+  set driver_input [$driver_inst findITerm A]
+  if {$driver_input eq "NULL" || [$driver_input getNet] eq "NULL"} {
+    puts "fix: $net_name over the clock slew limit, driven by [$driver_inst getName], which is no buffer; left as it is"
+    continue
+  }
+  set parent [$driver_input getNet]
+  set master [$driver_inst getMaster]
+  set x [expr {round(($driver_x + $sum_x / [llength $group]) / 2.0)}]
+  set y [expr {round(($driver_y + $sum_y / [llength $group]) / 2.0)}]
+  set split [odb::dbInst_create $block $master clock_split_$clock_splits]
+  $split setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $split setPlacementStatus PLACED
+  [$split findITerm A] connect $parent
+  set split_net [odb::dbNet_create $block clock_split_${clock_splits}_net]
+  $split_net setSigType CLOCK
+  [$split findITerm Y] connect $split_net
+  foreach pin $group {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  foreach changed [list [$parent getName] $net_name [$split_net getName]] {
+    est::estimate_parasitic_net [get_nets $changed]
+  }
+  puts [format "fix: %s over the clock slew limit, %d of its %d loads from %.1f um away on a %s at %.1f %.1f um fed from %s" \
+    $net_name [llength $group] [llength $loads] [expr {double($far_distance) / $dbu}] [$master getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$parent getName]]
   incr clock_splits
 }
 puts "fix: $clock_splits clock nets split"

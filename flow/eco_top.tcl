@@ -19,6 +19,13 @@ set spef $build_dir/11_eco_in.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+# Nets that the edits below change are estimated from placement; the others keep the extracted
+# parasitics. Without this, repair_design and insert_buffer left the extracted network of a
+# changed net in place: on run top-fix-second a slew buffer took a register's long output wire
+# away, while the repair still timed the register's output with that wire's 18 fF (61 ps at FF
+# against 32 ps), and the routed top then missed hold by 1.0 ps on a path that the hold repair
+# had seen at over 30 ps. repair_timing sets its own source on a routed design.
+est::set_parasitics_src placement
 file delete $spef
 
 set ::clock_tree_built 1
