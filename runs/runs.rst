@@ -27,6 +27,8 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``make-signoff-first``      bank        routed, GDS         +29.9      0.0        +5.7      0         0      59.6% util., 27,831 cells     make-signoff-first
 ``make-signoff-first``      top         routed, fix, GDS    -44.9      -65.1      +5.1      0         0      458.46 x 352.62 um            make-signoff-first
 ``top-cts-second``          top         routed, fix, GDS    +16.7      0.0        +0.2      0         0      458.46 x 352.62 um            top-cts-second
+``top-fix-second``          top         routed, fix, GDS    +16.5      0.0        -1.0      0         0      458.46 x 352.62 um            top-fix-second
+``top-fix-third``           top         routed, fix, GDS    -10.3      -10.3      +18.6     0         0      458.46 x 352.62 um            top-fix-third
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ======================  ==============================================================  ===================
@@ -47,4 +49,6 @@ Sign-off run            Verdict                                                 
                         ``--record``; top: 12 passed, 17 stopped on a missing view
 ``top-cts-second``      bank: PASS, 28 checks; top: FAIL: clocks (one pin's slew), and   top-cts-second
                         levels and record until the bank had its own run, then PASS
+``top-fix-second``      top: FAIL: slack alone (hold -1.0 ps at FF on one path), 29     top-fix-second
+                        passed, clocks among them; bank: PASS, 27 checks (--record)
 ======================  ==============================================================  ===================
