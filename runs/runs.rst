@@ -29,6 +29,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``top-cts-second``          top         routed, fix, GDS    +16.7      0.0        +0.2      0         0      458.46 x 352.62 um            top-cts-second
 ``top-fix-second``          top         routed, fix, GDS    +16.5      0.0        -1.0      0         0      458.46 x 352.62 um            top-fix-second
 ``top-fix-third``           top         routed, fix, GDS    -10.3      -10.3      +18.6     0         0      458.46 x 352.62 um            top-fix-third
+``top-fix-fourth``          top         routed, fix, GDS    -9.1       -9.1       +18.8     0         0      458.46 x 352.62 um            top-fix-fourth
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ======================  ==============================================================  ===================
@@ -51,4 +52,7 @@ Sign-off run            Verdict                                                 
                         levels and record until the bank had its own run, then PASS
 ``top-fix-second``      top: FAIL: slack alone (hold -1.0 ps at FF on one path), 29     top-fix-second
                         passed, clocks among them; bank: PASS, 27 checks (--record)
+``top-fix-third``       top: stopped early (final report setup -10.3 ps)               top-fix-third
+``top-fix-fourth``      top: FAIL: slack (setup -9.1 ps on one clock-gate enable) and   top-fix-fourth
+                        record (cell area 2.7% over); 28 passed, clocks among them
 ======================  ==============================================================  ===================

@@ -31,7 +31,7 @@ ECO and fix stages
 Hold at FF went from -1.0 ps (run ``top-fix-second``) to +18.6 ps, and the ECO stage left the fix stage far less to do (-20.2 against -41.1 ps of setup, +18.7 against -2.6 ps of hold).
 Two new misses came out of it:
 
-- Setup -10.3 ps at SS on one endpoint, the enable of clock gate ``lane[0]...u_spine_gate.u_icg_part12``, launched by ``lane[0].u_lane.west_hold_valid``: that register hangs behind ten BUFx2 delay buffers on the plain tap of bank column 2 (599.9 ps), the gate's clock pin is reached 427 ps after the edge, and the enable crosses six buffers of a wide fan-out tree on the way. The fix stage's repair had left every endpoint at 17.2 ps or more, so the last route took at least 27 ps from this path. The cells on the path were in the database before the ECO stage; only ``place11049`` changed, from BUFx5 in SLVT to BUFx6f in LVT.
+- Setup -10.3 ps at SS on one endpoint, the enable of clock gate ``lane[0]...u_spine_gate.u_icg_part12``, launched by ``lane[0].u_lane.west_hold_valid``: that register hangs behind ten BUFx2 delay buffers on the plain tap of bank column 2 (599.9 ps), the gate's clock pin is reached 427 ps after the edge, and the enable crosses six buffers of a wide fan-out tree on the way. The fix stage's repair had left every endpoint at 17.2 ps or more in its own view, so that view was at least 27 ps too optimistic on this path (run ``top-fix-fourth`` found why). The cells on the path were in the database before the ECO stage; only ``place11049`` changed, from BUFx5 in SLVT to BUFx6f in LVT.
 - The register that the clock split moved reached 598.6 ps at SS (the next, 572.0 ps), over the 595 ps insertion limit: the split buffer in series on its leaf net adds about 27 ps.
 
 The sign-off run on this layout was stopped after its first checks, since the final report already showed the setup miss.
@@ -42,4 +42,4 @@ Changes for the next run
 Both went into commit ``b7fb07c`` for run ``top-fix-fourth``:
 
 - The clock split hangs the far loads on a copy of their leaf buffer (BUFx8), fed from that buffer's own input net and placed halfway between the leaf buffer and the loads. A run of the fix stage's first steps on this run's ECO database, through the split, gave the moved register 552.7 ps at SS and 26.0 ps of clock slew, against 558.6 ps and 42.4 ps for the others of its former net (placement estimates).
-- The fix stage gets a setup margin of its own, 35 ps (the ECO stage keeps 25 ps), against the 27 ps that the last route took from the path above.
+- The fix stage gets a setup margin of its own, 35 ps (the ECO stage keeps 25 ps), against the 27 ps between its view and the routed result on the path above.

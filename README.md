@@ -13,7 +13,8 @@ The pictures show the routed bank of run `bank-route-third` (two columns of thre
 The bank is signed off: `signoff run signoff/pcache_bank.toml` gives SIGNOFF PASS on run `bank-route-third` at the frozen outline (and gave it on `bank-route-second` at the earlier one).
 The top gives SIGNOFF PASS too: `signoff run signoff/pcache.toml` on run `top-eco-third` (29 checks).
 `make signoff` from a clean checkout (run `make-signoff-first`) rebuilt both levels to GDS: its bank gives SIGNOFF PASS (28 checks, +29.9 ps setup, +5.7 ps hold at FF), but its top missed setup by 44.9 ps at SS, since one late group of registers set the clock tree's balancing target.
-The tree stage now splits such groups and balances clusters as well as groups; run `top-cts-second` rebuilt both levels with it from a clean build folder: the bank repeated its figures exactly and gave SIGNOFF PASS again, and the top meets setup by 16.7 ps at SS and hold by 0.2 ps at FF through the bank's views, but its sign-off fails `clocks`, and only that check, on one pin (73.9 ps clock slew at TT against 60 ps, a register 50 um from the rest of its leaf net), and flat timing across both levels misses setup by 4.9 ps at SS (pending `top_clock_slew_clean_build` and `flat_setup`).
+The tree stage now splits such groups and balances clusters as well as groups; run `top-cts-second` rebuilt both levels with it from a clean build folder: the bank repeated its figures exactly and gave SIGNOFF PASS again, and the top's sign-off failed `clocks` alone on one far register's clock slew, with flat setup missed by 4.9 ps on paths into a bank.
+The fix stage then gained an allowance for the derates that the bank's views leave out, and splits a far register off an over-slewed clock net (runs `top-fix-second` to `top-fix-fourth`): `clocks` passes and the paths into the banks meet flat setup by 7.0 ps, but the latest top, `top-fix-fourth`, misses setup by 9.1 ps at SS on one clock-gate enable path, which its repair had timed with far too fast estimates on the nets of the cells that it resized, and its sign-off fails `slack` on it (pending `top_setup_clean_build`).
 So the signed-off top of run `top-eco-third`, whose stages before the ECO ran on earlier commits, is not yet what the flow builds from scratch.
 The clock trunks leave their layers in places at both levels (pending).
 
@@ -23,21 +24,21 @@ The clock trunks leave their layers in places at both levels (pending).
 | Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | bench `+test=workload` |
 | Bank setup slack, routed | 0 ps | +26.5 ps func SS, +876.9 ps shift SS (sign-off) | `bank-route-third` |
 | Bank hold slack, routed | 0 ps | +0.9 ps at FF, +14.1 ps at SS (sign-off) | `bank-route-third` |
-| Top setup slack, routed | 0 ps | +20.0 ps func SS through the bank's views, +4.4 ps flat across the hierarchy; from a clean build +16.7 ps through the views, -4.9 ps flat | `top-eco-third` with `bank-route-third`; `top-cts-second` |
-| Top hold slack, routed | 0 ps | +4.9 ps at FF through the bank's views; -1.5 ps at FF flat, inside bank 3 (the bank alone gives +0.9 ps); from a clean build +0.2 ps through the views and +0.2 ps flat | `top-eco-third` with `bank-route-third`; `top-cts-second` |
+| Top setup slack, routed | 0 ps | +20.0 ps func SS through the bank's views, +4.4 ps flat across the hierarchy; from a clean build -9.1 ps through the views and flat, on one clock-gate enable path (paths into the banks +7.0 ps flat) | `top-eco-third` with `bank-route-third`; `top-fix-fourth` |
+| Top hold slack, routed | 0 ps | +4.9 ps at FF through the bank's views; -1.5 ps at FF flat, inside bank 3 (the bank alone gives +0.9 ps); from a clean build +18.8 ps through the views and +6.3 ps flat | `top-eco-third` with `bank-route-third`; `top-fix-fourth` |
 | Bank utilization at RTL freeze | 52% | 52.7% placed (59.0% routed) at the earlier outline, moved to 52.0% at the freeze; 57.9% routed at the frozen outline | `bank-route-second`, `bank-route-third` |
 | Channels between banks | at most 12 um | 11.96 um (11.836 um at the frozen outline) | `top-route-second` |
 | SLVT share | at most 28% | 5.9% bank, 3.5% top | `bank-route-third`, `top-eco-third` |
-| Core clock skew across the hierarchy | at most 100 ps | 76.3 ps at SS, 65.8 ps at FF, flat (72.0 and 63.7 ps from a clean build) | `top-eco-third` with `bank-route-third` (`top-cts-second`) |
-| Core clock insertion across the hierarchy | at most 595 ps at SS | 538.5 ps flat (latest sink; 571.6 ps from a clean build) | `top-eco-third` with `bank-route-third` (`top-cts-second`) |
+| Core clock skew across the hierarchy | at most 100 ps | 76.3 ps at SS, 65.8 ps at FF, flat (70.0 and 63.0 ps from a clean build) | `top-eco-third` with `bank-route-third` (`top-fix-fourth`) |
+| Core clock insertion across the hierarchy | at most 595 ps at SS | 538.5 ps flat (latest sink; 576.9 ps from a clean build) | `top-eco-third` with `bank-route-third` (`top-fix-fourth`) |
 | Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.648% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-eco-third` |
 | Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-third` |
 | Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-third` |
-| Clock trunk segments off their layers | 0 | 75 bank, 671 top (74 bank, 884 top from a clean build) | `bank-route-third`, `top-eco-third` (`top-cts-second`) |
+| Clock trunk segments off their layers | 0 | 75 bank, 671 top (74 bank, 883 top from a clean build) | `bank-route-third`, `top-eco-third` (`top-fix-fourth`) |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
-| Sign-off | SIGNOFF PASS at both levels | bank PASS (27 checks), top PASS (29 checks); from a clean build bank PASS (28 checks), top FAIL on `clocks` alone (27 checks passed) | `bank-route-third`, `top-eco-third`; `top-cts-second` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS (27 checks), top PASS (29 checks); from a clean build bank PASS (28 checks), top FAIL on `slack` and `record` (28 checks passed) | `bank-route-third`, `top-eco-third`; `top-fix-fourth` |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
