@@ -44,7 +44,7 @@ The repair resized cells on this path, and every net on a resized cell's pins is
 On this wide fan-out tree, whose routed nets cross some 200 um of the die, that estimate is far too fast, so the repair saw the path met by 56.7 ps and did no more.
 On run ``top-fix-second`` the repair kept the stale extracted parasitics instead, which was right for resized cells and wrong for nets whose pins changed.
 Neither source serves both kinds of edit.
-A trial with the estimator's source set to global routing, so that edited nets would be estimated from their routing guides, crashed (signal 8) in the scan-enable splits, with the source set before the stage starts its incremental global route; it was not run again.
+A trial with the estimator's source set to global routing, so that edited nets would be estimated from their routing guides, crashed (signal 8) in the scan-enable splits with the source set before the stage starts its incremental global route, and again (signal 8, in the detailed placer's ``pointOffMacro``) with it set just after; the cause was not looked into.
 
 Sign-off and flat timing
 ------------------------
