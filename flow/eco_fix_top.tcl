@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] restore_parasitics.tcl]
 
 read_db $build_dir/11_eco.odb
 set block [ord::get_db_block]
@@ -24,9 +25,10 @@ read_spef -corner fast $spef
 # changed net in place: on run top-fix-second a slew buffer took a register's long output wire
 # away, while the repair still timed the register's output with that wire's 18 fF (61 ps at FF
 # against 32 ps), and the routed top then missed hold by 1.0 ps on a path that the hold repair
-# had seen at over 30 ps. repair_timing sets its own source on a routed design.
+# had seen at over 30 ps. repair_timing sets its own source on a routed design. The nets of
+# resized cells get their extracted parasitics back after each repair (below), so the file stays
+# until the repairs end.
 est::set_parasitics_src placement
-file delete $spef
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -102,8 +104,9 @@ proc masters {block} {
   return $masters
 }
 
-# cells and masters before the repair
+# cells and masters, and every net's pins, as extracted
 set before [masters $block]
+set pins_before [net_pins $block]
 
 # The global router starts from the guides in the database, with the global route stage's layer
 # adjustments, before any net is added: a net made before this, as the port buffers' and the
@@ -277,17 +280,93 @@ foreach net_name [dict keys $clock_nets] {
 }
 puts "fix: $clock_splits clock nets split"
 
+proc restore {block spef pins_before before step} {
+  set count [restore_resized_nets $block $spef $pins_before $before]
+  puts [format "fix: after %s, %d resized cells' nets with extracted parasitics; worst setup %.1f ps (with the repair's uncertainty), hold %.1f ps" \
+    $step $count [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# setup endpoints under slack_max (ps): endpoint name -> {slack (ps), path end}
+proc setup_ends {slack_max} {
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $slack_max] {
+    dict set ends [get_full_name [get_property $path_end endpoint]] \
+      [list [get_property $path_end slack] $path_end]
+  }
+  return $ends
+}
+
 # slew first, then setup, then hold in both modes. The clock tree stays as built.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-# setup repair removes no buffer, so that the port buffers stay (marked do not touch, they
-# stopped hold repair with RSZ-3009 on a register that drives an output port)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+restore $block $spef $pins_before $before "slew repair"
+
+# Setup in rounds. The repair weighs its moves with estimates on the nets that it edits, which on
+# resized cells' nets run fast by up to 60 ps a path; after each round those nets get their
+# extracted parasitics back, and an endpoint that then falls short of the margin is asked, as
+# setup uncertainty on its capturing clock pin, for its own gap between the two views more in the
+# next round. Sign-off's constraints are not changed.
+set bank_clock_pin_names [lmap pin $bank_clock_pins {get_full_name $pin}]
+set extra [dict create]
+for {set round 1} {1} {incr round} {
+  # setup repair removes no buffer, so that the port buffers stay (marked do not touch, they
+  # stopped hold repair with RSZ-3009 on a register that drives an output port)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+  set estimated [setup_ends [expr {$::env(SETUP_MARGIN) + 200}]]
+  restore $block $spef $pins_before $before "setup round $round"
+  # slacks with the clock pins' own uncertainty, without what earlier rounds added
+  set short [dict create]
+  foreach {endpoint data} [setup_ends $::env(SETUP_MARGIN)] {
+    lassign $data slack path_end
+    set clock_pin ""
+    set added 0.0
+    if {[get_property $path_end endpoint_clock] ne ""} {
+      set clock_pin [get_property $path_end endpoint_clock_pin]
+      if {[dict exists $extra [get_full_name $clock_pin]]} {
+        set added [dict get $extra [get_full_name $clock_pin]]
+      }
+    }
+    if {$slack + $added < $::env(SETUP_MARGIN)} {
+      set gap 200.0
+      if {[dict exists $estimated $endpoint]} {
+        set gap [expr {[lindex [dict get $estimated $endpoint] 0] - $slack}]
+      }
+      dict set short $endpoint [list [expr {$slack + $added}] $gap $clock_pin]
+    }
+  }
+  puts "fix: setup round $round, [dict size $short] endpoints under the margin with extracted parasitics"
+  if {![dict size $short] || $round == $::env(SETUP_ROUNDS)} {
+    break
+  }
+  foreach endpoint [dict keys $short] {
+    lassign [dict get $short $endpoint] slack gap clock_pin
+    if {$gap <= 0.0 || $clock_pin eq ""} {
+      puts [format "fix: %s %.1f ps, %.1f ps in the repair's view, left" $endpoint $slack [expr {$slack + $gap}]]
+      continue
+    }
+    set name [get_full_name $clock_pin]
+    if {![dict exists $extra $name] || [dict get $extra $name] < $gap} {
+      dict set extra $name $gap
+    }
+    set value [expr {$setup_uncertainty + [dict get $extra $name]}]
+    if {$name in $bank_clock_pin_names} {
+      set value [expr {$value + $::env(BANK_VIEW_ALLOWANCE)}]
+    }
+    set_clock_uncertainty -setup $value $clock_pin
+    puts [format "fix: %s %.1f ps, %.1f ps in the repair's view; setup uncertainty %.1f ps on %s" \
+      $endpoint $slack [expr {$slack + $gap}] $value $name]
+  }
+}
+
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+restore $block $spef $pins_before $before "func hold repair"
 read_sdc $::env(SHIFT_SDC_FILE)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+restore $block $spef $pins_before $before "shift hold repair"
 set_dont_use $delay_cells
+file delete $spef
 
 legalize_and_route $block $before $report_dir/congestion_fix.rpt
 
