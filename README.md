@@ -4,18 +4,19 @@ worsted-pcache is the pixel-launch parameter cache of one GPU shader engine.
 It takes two attribute requests per cycle from the wave launcher, keeps locked primitives in eight hardened banks of six 256x64 SRAMs each, fetches missing primitives over the primitive ring, and returns two 384-bit attribute lines per cycle to the interpolators.
 It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top level `pcache` around eight copies of the bank `pcache_bank`.
 
-<img src="runs/images/bank-routed-third.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-eco-third.png" width="400" alt="routed top">
+<img src="runs/images/bank-routed-third.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-fix-fifth.png" width="400" alt="routed top">
 
-The pictures show the routed bank of run `bank-route-third` (two columns of three SRAMs, the logic channel between them, the port edge at the bottom) and the routed top of run `top-eco-third` (eight banks in two rows, the spine between them, the port column on the east edge).
+The pictures show the routed bank of run `bank-route-third` (two columns of three SRAMs, the logic channel between them, the port edge at the bottom) and the routed top of run `top-fix-fifth` (eight banks in two rows, the spine between them, the port column on the east edge).
 
 ## Targets and results
 
 The bank is signed off: `signoff run signoff/pcache_bank.toml` gives SIGNOFF PASS on run `bank-route-third` at the frozen outline (and gave it on `bank-route-second` at the earlier one).
-The top gives SIGNOFF PASS too: `signoff run signoff/pcache.toml` on run `top-eco-third` (29 checks).
+The top gave SIGNOFF PASS first on run `top-eco-third` (29 checks), whose stages before the ECO ran on earlier commits; the signed-off top is now that of run `top-fix-fifth` (below).
 `make signoff` from a clean checkout (run `make-signoff-first`) rebuilt both levels to GDS: its bank gives SIGNOFF PASS (28 checks, +29.9 ps setup, +5.7 ps hold at FF), but its top missed setup by 44.9 ps at SS, since one late group of registers set the clock tree's balancing target.
 The tree stage now splits such groups and balances clusters as well as groups; run `top-cts-second` rebuilt both levels with it from a clean build folder: the bank repeated its figures exactly and gave SIGNOFF PASS again, and the top's sign-off failed `clocks` alone on one far register's clock slew, with flat setup missed by 4.9 ps on paths into a bank.
-The fix stage then gained an allowance for the derates that the bank's views leave out, and splits a far register off an over-slewed clock net (runs `top-fix-second` to `top-fix-fourth`): `clocks` passes and the paths into the banks meet flat setup by 7.0 ps, but the latest top, `top-fix-fourth`, misses setup by 9.1 ps at SS on one clock-gate enable path, which its repair had timed with far too fast estimates on the nets of the cells that it resized, and its sign-off fails `slack` on it (pending `top_setup_clean_build`).
-So the signed-off top of run `top-eco-third`, whose stages before the ECO ran on earlier commits, is not yet what the flow builds from scratch.
+The fix stage then gained an allowance for the derates that the bank's views leave out, and splits a far register off an over-slewed clock net (runs `top-fix-second` to `top-fix-fourth`), but its repair timed the nets of the cells that it resized with far too fast estimates, and `top-fix-fourth` missed setup by 9.1 ps on one clock-gate enable path.
+Since run `top-fix-fifth` those nets take their extracted parasitics back after each repair, and setup is repaired in rounds that ask each short endpoint for its measured gap: that top, the one the committed flow builds, gives SIGNOFF PASS (29 checks, run with `--record` after a first run had failed `record` alone on its cell area, 2.7% over that of `top-eco-third`; setup +27.3 ps at SS, hold +18.8 ps at FF), and meets setup (+29.9 ps), hold (+6.3 ps), skew (72.4 ps) and insertion (574.3 ps) flat across the hierarchy.
+Its stages before the ECO are those of run `top-cts-second`, built from a clean build folder; the ECO and fix stages ran at their pinned 9 threads.
 The clock trunks leave their layers in places at both levels (pending).
 
 | Target | Limit | Measured | Run |
@@ -24,21 +25,21 @@ The clock trunks leave their layers in places at both levels (pending).
 | Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | bench `+test=workload` |
 | Bank setup slack, routed | 0 ps | +26.5 ps func SS, +876.9 ps shift SS (sign-off) | `bank-route-third` |
 | Bank hold slack, routed | 0 ps | +0.9 ps at FF, +14.1 ps at SS (sign-off) | `bank-route-third` |
-| Top setup slack, routed | 0 ps | +20.0 ps func SS through the bank's views, +4.4 ps flat across the hierarchy; from a clean build -9.1 ps through the views and flat, on one clock-gate enable path (paths into the banks +7.0 ps flat) | `top-eco-third` with `bank-route-third`; `top-fix-fourth` |
-| Top hold slack, routed | 0 ps | +4.9 ps at FF through the bank's views; -1.5 ps at FF flat, inside bank 3 (the bank alone gives +0.9 ps); from a clean build +18.8 ps through the views and +6.3 ps flat | `top-eco-third` with `bank-route-third`; `top-fix-fourth` |
+| Top setup slack, routed | 0 ps | +27.3 ps func SS through the bank's views (sign-off; final report +28.0 ps), +29.9 ps flat across the hierarchy; shift +868.8 ps | `top-fix-fifth` with its bank |
+| Top hold slack, routed | 0 ps | +18.8 ps at FF through the bank's views (sign-off), +6.3 ps at FF flat (inside bank 5, to an SRAM) | `top-fix-fifth` with its bank |
 | Bank utilization at RTL freeze | 52% | 52.7% placed (59.0% routed) at the earlier outline, moved to 52.0% at the freeze; 57.9% routed at the frozen outline | `bank-route-second`, `bank-route-third` |
 | Channels between banks | at most 12 um | 11.96 um (11.836 um at the frozen outline) | `top-route-second` |
-| SLVT share | at most 28% | 5.9% bank, 3.5% top | `bank-route-third`, `top-eco-third` |
-| Core clock skew across the hierarchy | at most 100 ps | 76.3 ps at SS, 65.8 ps at FF, flat (70.0 and 63.0 ps from a clean build) | `top-eco-third` with `bank-route-third` (`top-fix-fourth`) |
-| Core clock insertion across the hierarchy | at most 595 ps at SS | 538.5 ps flat (latest sink; 576.9 ps from a clean build) | `top-eco-third` with `bank-route-third` (`top-fix-fourth`) |
-| Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.648% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-eco-third` |
-| Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-third` |
-| Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-eco-third` |
-| Clock trunk segments off their layers | 0 | 75 bank, 671 top (74 bank, 883 top from a clean build) | `bank-route-third`, `top-eco-third` (`top-fix-fourth`) |
+| SLVT share | at most 28% | 5.9% bank, 0.6% top | `bank-route-third`, `top-fix-fifth` |
+| Core clock skew across the hierarchy | at most 100 ps | 72.4 ps at SS, 65.5 ps at FF, flat | `top-fix-fifth` with its bank |
+| Core clock insertion across the hierarchy | at most 595 ps at SS | 574.3 ps flat (latest sink, an SRAM clock pin in bank 3) | `top-fix-fifth` with its bank |
+| Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.649% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-fix-fifth` |
+| Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-fix-fifth` |
+| Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-fix-fifth` |
+| Clock trunk segments off their layers | 0 | 74 bank, 876 top | `top-cts-second`, `top-fix-fifth` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
-| Sign-off | SIGNOFF PASS at both levels | bank PASS (27 checks), top PASS (29 checks); from a clean build bank PASS (28 checks), top FAIL on `slack` and `record` (28 checks passed) | `bank-route-third`, `top-eco-third`; `top-fix-fourth` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS (28 checks on its clean build, 27 when run again on it later), top PASS (29 checks) | `top-cts-second` (bank), `top-fix-fifth` (top) |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
