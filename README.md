@@ -16,7 +16,7 @@ The top gave SIGNOFF PASS first on run `top-eco-third` (29 checks), whose stages
 The tree stage now splits such groups and balances clusters as well as groups; run `top-cts-second` rebuilt both levels with it from a clean build folder: the bank repeated its figures exactly and gave SIGNOFF PASS again, and the top's sign-off failed `clocks` alone on one far register's clock slew, with flat setup missed by 4.9 ps on paths into a bank.
 The fix stage then gained an allowance for the derates that the bank's views leave out, and splits a far register off an over-slewed clock net (runs `top-fix-second` to `top-fix-fourth`), but its repair timed the nets of the cells that it resized with far too fast estimates, and `top-fix-fourth` missed setup by 9.1 ps on one clock-gate enable path.
 Since run `top-fix-fifth` those nets take their extracted parasitics back after each repair, and setup is repaired in rounds that ask each short endpoint for its measured gap: that top, the one the committed flow builds, gives SIGNOFF PASS (29 checks, run with `--record` after a first run had failed `record` alone on its cell area, 2.7% over that of `top-eco-third`; setup +27.3 ps at SS, hold +18.8 ps at FF), and meets setup (+29.9 ps), hold (+6.3 ps), skew (72.4 ps) and insertion (574.3 ps) flat across the hierarchy.
-Its stages before the ECO are those of run `top-cts-second`, built from a clean build folder; the ECO and fix stages ran at their pinned 9 threads.
+Its stages before the ECO are those of run `top-cts-second`, built from a clean build folder, and its ECO stage that of run `top-fix-third`; the ECO and fix stages ran at their pinned 9 threads. No single `make signoff` from a clean checkout has yet built this commit end to end.
 The clock trunks leave their layers in places at both levels (pending).
 
 | Target | Limit | Measured | Run |
