@@ -64,3 +64,8 @@ min = 768
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# outline at RTL freeze: bank utilization 52%, block 1.3 to 1, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 161663

@@ -28,3 +28,8 @@ ir_drop_pct = 0.8
 
 [power.macro_mw]
 fakeram_256x64 = 3.0
+
+# outline at RTL freeze: 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11755
