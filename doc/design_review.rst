@@ -4,6 +4,7 @@ Design review
 The block specification and the interface specification were reviewed by working concrete cases through them and recomputing their budgets, and only faults that could be shown with a failing case were kept.
 Rows DR1 to DR12 come from the first review.
 Rows R1 to R5 come from a second review of the request protocol and the register-ring crossings after the first fixes.
+Row R6 is a case against the power plan of the hierarchy, which the top's sign-off reports answer.
 Every fix is part of the two specifications, and no target was relaxed.
 
 A serious fault loses, corrupts or deadlocks requests, or breaks a manufacturability rule.
@@ -54,8 +55,8 @@ Testbench runs are those of the block specification, section Verification plan, 
 |      | strap over two free tracks (0.096 um) is not |          | free tracks under stacked V6 and V7      | reserved-track report (0     |
 |      | a legal M7 width, and any M7 shape wider     |          | cuts, and M7 clock wires on the default  | offenders) and sign-off DRC  |
 |      | than 0.033 um needs 0.072 um of spacing, so  |          | rule.                                    | (pass); the top's IR check   |
-|      | no wide power strap and no double-spacing    |          |                                          | did not run there and is     |
-|      | clock rule fits between two reserved tracks. |          |                                          | still open                   |
+|      | no wide power strap and no double-spacing    |          |                                          | passed from run              |
+|      | clock rule fits between two reserved tracks. |          |                                          | ``top-eco-third`` on (R6)    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | DR7  | A counter clear written as 1 and then 0 in   | minor    | Actions cross as events with a readable  | ``+test=ring`` (back-to-back |
 |      | consecutive ring words can be missed by a    |          | busy bit, now the four-phase handshake   | clear and invalidate writes) |
@@ -124,3 +125,53 @@ Testbench runs are those of the block specification, section Verification plan, 
 |      |                                              |          | reset, so neither reset alone starts an  |                              |
 |      |                                              |          | action.                                  |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| R6   | The top's IR check loads every instance with | minor    | None to the analysis. The power check    | sign-off of runs             |
+|      | its power on the workload, and a bank is a   |          | counts each copy of the bank at its own  | ``top-eco-third`` and        |
+|      | macro whose timing view carries no power     |          | run's power, and the IR check sets that  | ``top-fix-fifth`` (power,    |
+|      | (0.0 W in the power check's instance table). |          | power on each bank instance, 41.49 mW a  | ir, levels). On run          |
+|      | Without another source for the banks'        |          | bank on run ``top-eco-third`` and 41.50  | ``top-cts-second`` levels    |
+|      | current, the drop at the top would come from |          | mW on run ``top-fix-fifth`` (332.0 of    | and record failed on the     |
+|      | its own 18.4 mW of cells and leave out about |          | the top's 350.5 mW). A bank's figure     | missing bank run.            |
+|      | 332 mW of banks and SRAMs. On run            |          | holds its six SRAMs at 3 mW each on top  |                              |
+|      | ``top-cts-second`` the top's sign-off        |          | of their Liberty power. The bank's       |                              |
+|      | started before the bank's and counted 18.2   |          | sign-off must run first, as ``make       |                              |
+|      | mW in all.                                   |          | signoff`` orders it. The lines are       |                              |
+|      |                                              |          | quoted below the table.                  |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+
+Power and IR load of the top (R6)
+---------------------------------
+
+These lines are from the sign-off of run ``top-fix-fifth`` (``build/signoff/pcache``), with the power check's table and the IR check's script and log.
+
+.. code-block:: text
+
+   power  total      350.5 mW on the run test=workload, mode func, corner TT
+   power  note       each pcache_bank counts with the 41.5 mW of its own run
+   power  figure     macro_power_mw 332.02
+   power/instances.tsv
+          g_bank[0].u_bank  pcache_bank  0.0  0.0  0.0  0.0    (banks 1 to 7 alike)
+   ir/VDD.tcl
+          "g_bank\[0\].u_bank" "0.04150284965814359"          (banks 1 to 7 alike)
+          psm::set_inst_power $inst [sta::cmd_scene] [dict get $::so::watts $name]
+   ir/VDD.log
+          Total power      : 3.50e-01 W
+          Worstcase IR drop: 4.54e-03 V
+          Percentage drop  : 0.65 %
+
+The instance table sums to 18.439 mW for the top's own cells, and 18.439 + 8 x 41.503 = 350.462 mW, the check's total and the IR script's load.
+The bank's figure comes from the sign-off of the bank of run ``top-cts-second`` (``build/signoff/pcache_bank``), whose own IR script loads each SRAM with its Liberty power and the 3 mW of ``[power.macro_mw]`` in the bank's limits:
+
+.. code-block:: text
+
+   power  total      41.5 mW on the run test=workload, mode func, corner TT
+   power  note       the power of fakeram_256x64 is only what Liberty and power.macro_mw state,
+                     if anything, so power and IR drop are estimates
+   power  figure     macro_power_mw 35.01
+   power/instances.tsv
+          sram[0].u_sram.u_ram  fakeram_256x64  ...  0.002830278128385544
+   ir/VDD.tcl
+          "sram\[0\].u_sram.u_ram" "0.005830278128385544"
+
+Each of the 48 SRAMs therefore loads the top with about 5.83 mW, of which 3 mW is the figure that the block specification gives a macro at full load, and together they take 280.0 mW of the 350.46 mW.
+The sign-off folder of run ``top-eco-third`` was replaced by later runs, so its figures (349.64 mW with 41.49 mW a bank) are those of its run record and of the figures it recorded.

@@ -22,12 +22,33 @@ Module                 Kind                          Contents
 =====================  ============================  ============
 
 The bank has no parameters and does not know its own number.
-The top decodes everything that depends on a bank's position, such as the bank bits of a ring tag, the one-hot fill valid and the order of the register ring, so the instances ``u_bank_0`` to ``u_bank_7`` share one netlist and one layout.
+The top decodes everything that depends on a bank's position, such as the bank bits of a ring tag, the one-hot fill valid and the order of the register ring, so the instances ``g_bank[0].u_bank`` to ``g_bank[7].u_bank`` share one netlist and one layout.
 
 The number of banks is the top parameter ``NUM_BANKS``, which is 8.
-The requirements allow 6 to 8 banks, chosen once after trial synthesis so that the placed instance count comes nearest to 190,000.
-At the estimates of 22,000 cells a bank and 13,000 at the top, eight banks give 189,000 instances and 48 SRAMs.
-Seven banks come nearer only if a bank grows beyond about 23,600 cells, and the hash and the floorplan are both made for eight.
+The requirements plan eight banks for about 190,000 placed instances and accept 6 to 8 once trial synthesis gives the area.
+At the estimates of 22,000 cells a bank and 13,000 at the top, eight banks give 189,000 cells and 48 SRAMs.
+The measured sizes below replace the estimates.
+
+================================  ========  ========  ==================================================
+Standard cells                    Estimate  Measured  Run
+================================  ========  ========  ==================================================
+bank, synthesized                 22,000    23,622    ``make-signoff-first``
+top's own cells, synthesized      13,000    17,646    ``top-fix-fifth``
+bank, first placement             22,000    23,070    ``bank-place-85x137``
+top's own cells, first placement  13,000    21,506    ``top-place-first``
+block, first placement            189,000   206,066   ``bank-place-85x137`` and ``top-place-first``
+block, routed                               251,999   ``top-fix-fifth`` with the bank of ``top-cts-second``
+================================  ========  ========  ==================================================
+
+The bank exceeds its estimate because every flop is a scan flop and the function needs 6,061 flops rather than 4,000.
+The top exceeds its estimate by the port buffers, the inverters that the inverting-output scan flops bring, the buffers on the spine's long wires and one more holding register in each return lane.
+The first placements are those of the run record Trial synthesis and the bank count, which gives 222,758 instances with taps for eight banks.
+After routing, the clock trees, the timing repair's buffers and the hold buffers add to every level.
+
+At the measured counts, seven banks would give 182,996 placed cells and come nearer 190,000 than eight.
+With the top at 21,506 cells, seven banks come nearer once a bank has more than (2 x 190,000 - 2 x 21,506) / 15 = 22,466 cells, and the bank has 23,070.
+The block keeps eight banks, because the requirements fix three things that seven banks would break: 48 SRAM macros (six in each of eight banks), eight bank partitions in two rows of four, and a hash of the primitive ID onto eight banks, which the launcher also uses to keep launcher rule 3.
+No logic was added or removed to move the count, and the difference stands as an open item with its figures.
 Peak throughput (two lines a cycle) and capacity (32 primitives a bank) do not depend on the bank count.
 
 Clocks, modes and resets
@@ -282,43 +303,52 @@ The bank has 734 signal pins.
 Floorplan
 ---------
 
-The block is about 440 um by 335 um (1.3 to 1), with two rows of four banks on either side of a horizontal spine about 70 um tall.
+The block is 458.46 um by 352.62 um (1.30 to 1, a die of 161,662 um²), with two rows of four banks on either side of a horizontal spine 72.832 um tall.
 The top row (banks 0 to 3, west to east) is placed R0 and the bottom row (banks 4 to 7, west to east) MX, so every bank's port edge faces the spine, and bank b sits in column b % 4.
 The spine holds the distributor lanes, the return network, the fill broadcast, the miss arbiter at its east end and the top register-ring node at its west end.
-A port column about 80 um wide runs the full height of the east edge, with the request and return registers at their pins and the primitive-ring registers at its north end.
-The vertical channels between bank columns are at most 12 um wide and hold no logic.
+A port column 78.04 um wide runs the full height of the east edge, with the request and return registers at their pins and the primitive-ring registers at its north end.
+The vertical channels between bank columns are 11.836 um wide and hold no logic.
 Over the banks the top has only M7, which runs north to south, so all east-west top routing stays in the spine and the port column.
 
-The first-cut regions are below, with the origin at the south-west corner.
+The regions are those that ``flow/floorplan_top.tcl`` places from the settings in ``flow/Makefile.top``, as the floorplan report of run ``top-cts-second`` gives them (the signed-off top of run ``top-fix-fifth`` keeps that floorplan).
+The origin is at the south-west corner, c is the bank column (0 to 3), and the sizes are derived under Bank and block outline.
 
-=========================  ===================  ============
-Region                     x (um)               y (um)
-=========================  ===================  ============
-bank columns 0 to 3        2 + 92c to 82 + 92c
-bottom row (banks 4 to 7)                       2.5 to 132.5
-spine                      2 to 358             132.5 to 202.5
-top row (banks 0 to 3)                          202.5 to 332.5
-port column                358 to 438           2.5 to 332.5
-=========================  ===================  ============
+=================================  =====================================  ==================
+Region                             x (um)                                 y (um)
+=================================  =====================================  ==================
+bank column c                      2.112 + 97.536c to 87.812 + 97.536c
+bottom row (banks 4 to 7, MX)                                             2.700 to 139.860
+spine                              0 to 380.420                           139.860 to 212.692
+top row (banks 0 to 3, R0)                                                212.692 to 349.852
+channel east of column c (0 to 2)  87.812 + 97.536c to 99.648 + 97.536c   both bank rows
+port column                        380.420 to 458.460                     0 to 352.620
+=================================  =====================================  ==================
 
-The first-cut bank is 80 um by 130 um.
-Its six SRAMs stand in two columns of three along the west and east sides, the west column placed MY and the east column R0, so the macro pins (all on M4 on the macro's own west edge) face a logic channel about 42 um wide between them.
-The channel runs from the port edge to the far edge.
+Every bank lies at a multiple of the chip's M7 period (0.192 um) from the origin, so the reserved tracks fall at the same place in every copy.
+Standard-cell rows exist only in the spine and the port column, and each channel is covered by a placement blockage.
+
+The bank is 85.7 um by 137.16 um (11,755 um²), with a core of 85.698 x 136.62 um (506 rows) and one row of margin at the north and south edges.
+Its six SRAMs stand in two columns of three, the west column placed MY at x 0 to 16.72 um and the east column R0 at x 68.958 to 85.678 um, so the macro pins (all on M4 on the macro's own west edge) face a logic channel 52.24 um wide between them.
+The SRAMs are stacked down from the north edge of the core at a pitch of 42.144 um (y 10.56 to 136.848 um), which leaves a strip 10.56 um tall along the port edge for the port logic.
+Rows stop 1.08 um beside and 0.54 um above and below each SRAM.
+The positions are those of the bank's floorplan report on run ``top-cts-second``.
+The channel runs from the port strip to the far edge.
 The tag store, miss queue and return queue sit near the port edge, and the address registers beside the SRAM pins.
 The macros block M1 to M4 only, so pins over the SRAM columns reach the channel on M5 and M6.
 
 =====================  ==========================================  =================  ============
 Edge                   Ports                                       Pins               Layer
 =====================  ==========================================  =================  ============
-top west               clocks, resets, ``reg_ring_*``, ``scan_*``  248 (with N = 79)  M4
+top west               clocks, resets, ``reg_ring_*``, ``scan_*``  252 (with N = 81)  M4
 top east               ``req*``, ``ret*``                          916                M4
 top north              ``prim_*``                                  172                M5
 bank south (R0 frame)  every bank port                             734                M5
 =====================  ==========================================  =================  ============
 
-These sizes are estimates.
-At RTL freeze the bank width is set from its measured cell area for 52% utilization, and the port column width then holds the block at 1.3 to 1.
+The pin counts are those of the pin reports of run ``top-cts-second`` at both levels.
+The outline was set at RTL freeze from the measured cell area and has not changed since, and sign-off holds it with goals of at most 161,663 um² of die for the block and 11,755 um² for the bank.
 Utilization is standard-cell area over core area less SRAM area.
+By this definition the bank was at 52.0% at the freeze, and it is at 59.6% after routing on run ``make-signoff-first``, because the clock tree, the timing repair and the hold buffers add cells after placement.
 Note that the sign-off figure ``utilisation_pct`` counts macros and taps as well and is a different number.
 
 Layers, power and clock tree
@@ -442,44 +472,61 @@ total                                                                           
 The total is an upper bound, because the ring links never reach the east end and the worst single cut carries about 1,340.
 East-west routing in the spine uses M4 (pitch 0.048 um) and M6 (pitch 0.064 um), 36.5 tracks per um together, or 21.9 signals per um at 60% use.
 1,407 signals need 64.3 um, and the 70 um spine gives 1,531.
+The spine as built is 72.832 um tall (see Bank and block outline) and gives 1,595.
 If the spine's M6 power straps take a pair every 5.4 um (about 15% of M6), the spine still gives 1,433 at 60%, 2% above the need, so the spine's M6 straps must be no denser than that.
 
-==============  ===========  ====  ======  ============
-Edge            Length (um)  Pins  Tracks  Use
-==============  ===========  ====  ======  ============
-top east, M4    335          916   6,979   13%
-top west, M4    335          248   6,979   4%
-top north, M5   440          172   9,166   2%
-bank south, M5  80           734   1,666   44%
-==============  ===========  ====  ======  ============
+At the frozen outline the pins have these tracks on their edges.
+
+===================================  ===========  ====  ======  ============
+Edge                                 Length (um)  Pins  Tracks  Use
+===================================  ===========  ====  ======  ============
+top east, M4                         352.62       916   7,346   12.5%
+top west, M4, within the spine       72.83        252   1,517   16.6%
+top north, M5, over the port column  78.04        172   1,625   10.6%
+bank south, M5                       85.7         734   1,785   41.1%
+===================================  ===========  ====  ======  ============
 
 Bank and block outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The six SRAMs of a bank cover 6 x 16.72 x 42.0 = 4,213 um², and the three in a column set the bank height of 130 um (126 um of SRAM and 2 um at each end).
-With A um² of cells, 52% utilization needs a core of A / 0.52 + 4,213 um², so the bank width is A / 67.6 + 32.4 um.
+The six SRAMs of a bank cover 6 x 16.72 x 42.0 = 4,213.4 um².
+Each SRAM takes 42.144 um of height, its 42.0 um rounded up to whole rows (0.27 um) and then to the M4 track pitch (0.048 um), so that its pins fall on tracks.
+The bank height of 137.16 um (508 rows) holds three of them stacked down from the north edge of its core, a strip of 10.56 um along the port edge for the port logic, and a row of margin at each end, which leaves a core of 506 rows (136.62 um).
+With A um² of cells, 52% utilization needs a core of A / 0.52 + 4,213.4 um², so at this height the core width is A / 71.04 + 30.84 um.
 
-================  ===============  ==========  ============
-Case              Cell area (um²)  Bank (um)   Utilization
-================  ===============  ==========  ============
-estimate at 52%   3,000            76.8 x 130  52.0%
-first cut         3,000            80 x 130    48.5%
-first cut at 52%  3,217            80 x 130    52.0%
-================  ===============  ==========  ============
+=======================  =============  ===============  ===========  ==================================
+Case                     Bank (um)      Cell area (um²)  Utilization  Run
+=======================  =============  ===============  ===========  ==================================
+first cut, estimate      80 x 130       3,000            48.5%
+first cut, placed        80 x 130       3,837.7          62.6%        ``bank-place-80x130``
+earlier outline, placed  85 x 137.16    3,897.0          52.7%        ``bank-route-second``
+frozen outline           85.7 x 137.16  3,897.0          52.0%        cell area of ``bank-route-second``
+=======================  =============  ===============  ===========  ==================================
 
-The first cut is therefore 3.5 points below 52% at the estimate, and it is kept only until the measured cell area sets the width.
-About 1,460 um² of the 3,000 um² are the 4,000 scan flops.
+At the cell area of 3,897.0 um² measured after placement on run ``bank-route-second``, the core must be 85.695 um wide, so the bank is set 85.7 um wide, and its core holds 1,587 sites of 0.054 um (85.698 um).
+The core is then 11,708.1 um², and the utilization 3,897.0 / (11,708.1 - 4,213.4) = 52.0%.
+The cell area at the estimate was 3,000 um², of which about 1,460 um² were to be the 4,000 scan flops, and the first cut of 80 by 130 um was kept only until the measured area set the width.
 
-The block width is four banks, three channels of 12 um, the port column and 2 um at each side, and its height is two banks, the spine and 2.5 um at each end.
+The block's width and height follow from the bank, the chip's M7 period and the margins.
 
-===============  ==========  ===========  ===========  ============
-Case             Bank width  Port column  Block        Ratio
-===============  ==========  ===========  ===========  ============
-first cut        80          80           440 x 335    1.31
-estimate at 52%  76.8        88.3         435.5 x 335  1.30
-===============  ==========  ===========  ===========  ============
+============================  ==============  ==================================================================
+Item                          Value (um)      Derivation
+============================  ==============  ==================================================================
+bank pitch                    97.536          the largest multiple of 0.192 um within 85.7 + 12, 508 periods
+channel                       11.836          97.536 - 85.7
+first bank column             2.112           the edge margin of 2 um rounded up to 0.192 um
+port column start             380.420         2.112 + 3 x 97.536 + 85.7
+bottom bank row               2.700           the edge margin of 2.5 um rounded up to a row
+spine                         72.832          70 um planned, grown until the VDD pins of both rows share a pitch
+block height                  352.620         2.7 + 2 x 137.16 + 72.832 + 2.5 = 352.352, rounded up to a row
+port column setting           76              1.3 x 352.62 - 380.42 - 2 = 75.99
+block width                   458.460         380.42 + 76 + 2 = 458.42, rounded up to a site
+============================  ==============  ==================================================================
 
-At RTL freeze the port column is set to 1.3 x 335 - 4 x W - 40 um for a bank of width W.
+The spine grows because the bottom row is mirrored, so its M6 supply pins run the other way, and at 72.832 um the VDD pins of both rows fall on one pitch of 5.376 um, which lets one set of M8 straps serve all eight banks.
+The port column's region is 78.04 um wide, since it takes the east margin and the rounding to the site as well as its setting.
+The block is therefore 458.46 x 352.62 um, 1.300 to 1, with a die of 161,662 um².
+The runs up to ``bank-route-second`` and ``top-route-second`` used an earlier outline with the bank 85 um wide and the block 460.03 um wide.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,16 +584,17 @@ whole block             189,000  52,920
 Flops and scan chains
 ~~~~~~~~~~~~~~~~~~~~~
 
-======================  ============  ===================  ==================
-Level                   Flops         ``core_clk`` chains  ``reg_clk`` chains
-======================  ============  ===================  ==================
-``pcache_bank``         6,061         8 of 729 or 730      1 of 209      
-``pcache`` (own flops)  about 3,000   6 of about 470       1 of about 200
-whole block             about 35,000  70                   9
-======================  ============  ===================  ==================
+======================  ======  ===================  ==================
+Level                   Flops   ``core_clk`` chains  ``reg_clk`` chains
+======================  ======  ===================  ==================
+``pcache_bank``         6,061   8 of 729 or 730      1 of 209
+``pcache`` (own flops)  4,552   8 of 540             1 of 218
+whole block             53,040  72                   9
+======================  ======  ===================  ==================
 
-The bank's counts are from its trial netlist, in which every flop but the 14 inside ``pcache_sync`` is on a chain.
-Chains 0 and 4 (729 flops) and chain 8 (209 flops) invert their data, and the other chains do not.
+The bank's counts are from its trial netlist, in which every flop but the 14 inside ``pcache_sync`` is on a chain, and the stitched bank of run ``top-cts-second`` has the same chains.
+The top's counts are those of its stitched placement on run ``top-cts-second``, where the 14 flops inside its own ``pcache_sync`` instances are again the only ones off the chains.
+Chains 0 and 4 (729 flops) and chain 8 (209 flops) of a bank invert their data, and the other chains do not.
 The top's ports are 81 wide: nine chains for each bank and nine for the top's own flops.
 
 Verification plan

@@ -39,6 +39,7 @@ The clock trunks leave their layers in places at both levels (pending).
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
+| Bank count and size | 8 banks; about 22,000 cells a bank, 13,000 at the top and 190,000 placed in all (estimates) | 8 banks: 23,622 cells a bank and 17,646 at the top synthesized, 206,066 placed in all (seven banks would give 182,996); kept at eight because the requirements fix 48 SRAMs, eight partitions in two rows of four and an eight-way hash | `make-signoff-first`, `top-fix-fifth`, `bank-place-85x137` with `top-place-first` |
 | Sign-off | SIGNOFF PASS at both levels | bank PASS (28 checks on its clean build, 27 when run again on it later), top PASS (29 checks) | `top-cts-second` (bank), `top-fix-fifth` (top) |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
@@ -97,6 +98,6 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `scripts/` | the project's own checks (padding, clock layers, reserved tracks, SLVT share, channels, floorplan and scan, flat timing, four-state and scan shift simulations) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | the bank's design description (the top's is `design.json`) |
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | table of runs and run records |
 | `tests/cases/` | inputs that the project's checks are tested on |
