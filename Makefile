@@ -1,6 +1,7 @@
 include flow/Makefile.flow
 include flow/Makefile.top
 include flow/Makefile.checks
+include flow/Makefile.views
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -13,7 +14,7 @@ all: bank-report top-report
 # the test command of the README
 test: ci
 
-ci: function bank-early top-early bank-floorplan-check check-reports four-state four-state-case
+ci: function bank-early top-early bank-floorplan-check check-reports four-state four-state-case abstract-tracks-case
 
 # testbench, coverage, mutants and the lock, on the RTL
 function:

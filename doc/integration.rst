@@ -226,24 +226,33 @@ The drop in the chip's grid up to the block's M9 straps is not part of these fig
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``:
+``make views`` writes the hand-off views into ``build/views/`` from the final databases of both levels as they stand, and runs no flow stage.
+The views listed were built from the top of run ``top-fix-fifth`` and the bank of run ``top-cts-second`` in 343 s.
 
 ======================================================================  ======================================================
 View                                                                    Contents
 ======================================================================  ======================================================
 ``pcache.gds``                                                          the top's layout with the banks' layout merged in
 ``pcache_bank.gds``                                                     the bank's layout
-``pcache.lef``                                                          the top's abstract, with its pins and M9 straps
+``pcache.lef``                                                          the top's abstract, with its pins, its M7 shapes as
+                                                                        obstructions and its M8 and M9 straps as supply pins
 ``pcache_bank.lef``                                                     the bank's abstract
-``pcache_SS.lib``, ``pcache_TT.lib``, ``pcache_FF.lib``                 the top's timing models at the three corners
+``pcache_SS.lib``, ``pcache_TT.lib``, ``pcache_FF.lib``                 the top's timing models at the three corners, each
+                                                                        written in a session of its own
 ``pcache_bank_SS.lib``, ``pcache_bank_TT.lib``, ``pcache_bank_FF.lib``  the bank's timing models at the three corners
-netlists                                                                the final Verilog netlists of the top and the bank
-SPEF                                                                    the parasitics of each level at each extraction corner
-SDC                                                                     the top's constraints for functional and shift mode
+``pcache.v``, ``pcache_bank.v``                                         the final netlists, with supply pins
+``pcache.spef``, ``pcache_bank.spef``                                   the parasitics of each level
+``pcache.func.sdc``, ``pcache.shift.sdc``                               the top's constraints for functional and shift mode
 ======================================================================  ======================================================
 
 The GDS holds no layout for ``fakeram_256x64``, because the kit has none, so the 48 SRAM cells are empty and the memory's layout must be merged in at the chip.
-The kit has one set of extraction rules, so the SPEF of every corner carry the same wire parasitics.
+The kit has one set of extraction rules, so one SPEF serves every corner.
+The written constraints name the reference registers of the port budgets, so they need the block's netlist.
+
+The top's abstract leaves every reserved M7 track free from the south edge to the north edge (``make abstract-tracks``: 2,388 reserved tracks, 0 offenders).
+Its models read input setup and hold and output hold up to 53.8 ps more optimistic than the routed top at SS, because the model writer leaves the 5% derates out of the arcs and keeps only the late clock to output (``make model-timing``).
+Output setup agrees within 2.4 ps.
+Until the models are corrected, the chip must take the port budgets of this document, not the models, for input and hold timing.
 
 Estimates and open items
 ------------------------
@@ -261,6 +270,7 @@ Item                           State
 ``bank_clock_trunk_layers``    74 clock-tree segments above the leaf buffers lie outside M5 and M6 in the bank
 ``top_clock_trunk_layers``     876 clock-tree segments above the leaf buffers lie outside M6 and M7 at the top, 491 of them
                                longer than the 1 um allowed for pin access
+``top_timing_model``           the top's models differ from the routed top by up to 53.8 ps at SS on input and hold checks
 =============================  ============================================================================================
 
 No single ``make signoff`` from a clean checkout has yet built the signed-off commit end to end.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] model_constraints.tcl]
 
 set corner $::env(VIEW_CORNER)
 set view_dir [file normalize $::env(VIEW_DIR)]
@@ -49,25 +50,7 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# the bank's SDC drives every input, clocks included. write_timing_model would count the clock
-# port's driving cell into every arc, so clock ports are dropped from set_driving_cell here.
-rename set_driving_cell set_driving_cell_all
-proc set_driving_cell {args} {
-  set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] in $data_inputs} {
-      lappend ports $port
-    }
-  }
-  if {[llength $ports]} {
-    set_driving_cell_all {*}[lrange $args 0 end-1] $ports
-  }
-}
-read_sdc $::env(VIEW_SDC)
-
-# the top's SDC derates every cell, the bank's arcs included, so the view carries none of its own
-unset_timing_derate
+read_model_constraints $::env(VIEW_SDC)
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 puts [format "view %s from %s, clock tree %s, parasitics %s" $corner [file tail $::env(VIEW_SOURCE)] \
