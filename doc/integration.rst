@@ -227,32 +227,37 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final databases of both levels as they stand, and runs no flow stage.
-The views listed were built from the top of run ``top-fix-fifth`` and the bank of run ``top-cts-second`` in 343 s.
+The views listed were built from the top of run ``top-fix-fifth`` and the bank of run ``top-cts-second`` in 439 s with two sessions at a time (``make -j2 views``), about 150 s of it in each corner of the top's models.
 
-======================================================================  ======================================================
-View                                                                    Contents
-======================================================================  ======================================================
-``pcache.gds``                                                          the top's layout with the banks' layout merged in
-``pcache_bank.gds``                                                     the bank's layout
-``pcache.lef``                                                          the top's abstract, with its pins, its M7 shapes as
-                                                                        obstructions and its M8 and M9 straps as supply pins
-``pcache_bank.lef``                                                     the bank's abstract
-``pcache_SS.lib``, ``pcache_TT.lib``, ``pcache_FF.lib``                 the top's timing models at the three corners, each
-                                                                        written in a session of its own
-``pcache_bank_SS.lib``, ``pcache_bank_TT.lib``, ``pcache_bank_FF.lib``  the bank's timing models at the three corners
-``pcache.v``, ``pcache_bank.v``                                         the final netlists, with supply pins
-``pcache.spef``, ``pcache_bank.spef``                                   the parasitics of each level
-``pcache.func.sdc``, ``pcache.shift.sdc``                               the top's constraints for functional and shift mode
-======================================================================  ======================================================
+=========================================================================  ======================================================
+View                                                                       Contents
+=========================================================================  ======================================================
+``pcache.gds``                                                             the top's layout with the banks' layout merged in
+``pcache_bank.gds``                                                        the bank's layout
+``pcache.lef``                                                             the top's abstract, with its pins, its M7 shapes as
+                                                                           obstructions and its M8 and M9 straps as supply pins
+``pcache_bank.lef``                                                        the bank's abstract
+``pcache_SS.lib``, ``pcache_TT.lib``, ``pcache_FF.lib``                    the top's late timing models at the three corners,
+                                                                           each written in a session of its own
+``pcache_SS_early.lib``, ``pcache_TT_early.lib``, ``pcache_FF_early.lib``  the top's early timing models, with the same checks
+                                                                           and the early clock to output
+``pcache_bank_SS.lib``, ``pcache_bank_TT.lib``, ``pcache_bank_FF.lib``     the bank's timing models at the three corners
+``pcache.v``, ``pcache_bank.v``                                            the final netlists, with supply pins
+``pcache.spef``, ``pcache_bank.spef``                                      the parasitics of each level
+``pcache.func.sdc``, ``pcache.shift.sdc``                                  the top's constraints for functional and shift mode
+=========================================================================  ======================================================
 
 The GDS holds no layout for ``fakeram_256x64``, because the kit has none, so the 48 SRAM cells are empty and the memory's layout must be merged in at the chip.
 The kit has one set of extraction rules, so one SPEF serves every corner.
 The written constraints name the reference registers of the port budgets, so they need the block's netlist.
 
 The top's abstract leaves every reserved M7 track free from the south edge to the north edge (``make abstract-tracks``: 2,388 reserved tracks, 0 offenders).
-Its models read input setup and hold and output hold up to 53.8 ps more optimistic than the routed top at SS, because the model writer leaves the 5% derates out of the arcs and keeps only the late clock to output (``make model-timing``).
-Output setup agrees within 2.4 ps.
-Until the models are corrected, the chip must take the port budgets of this document, not the models, for input and hold timing.
+The top's models come in pairs, and the chip reads each corner's pair as the two sides of one analysis (``read_liberty -max pcache_SS.lib`` and ``read_liberty -min pcache_SS_early.lib``).
+The check arcs carry the block's 5% derates, because the chip derates the model's clock to output arcs with its own derates but never the margins of a check.
+The clock to output tables are measured at the port with 0 to 160 fF of load, so they include the wire between the port buffer and the pin, and they carry no derate.
+``make model-timing`` finds every port within 20 ps of the routed top at SS and FF.
+Against the routed top, the models read input setup up to 14.1 ps pessimistic and input hold up to 15.6 ps optimistic at SS, both on ``prim_req_ready``, because the input's driving cell is counted into its check arcs and again by the chip.
+Output setup reads up to 5.8 ps optimistic and output hold up to 3.9 ps pessimistic at SS, most likely because the models' clock tree is timed from an ideal edge at the clock pin, while the routed top's first clock buffers see the slew of the port-budget buffer.
 
 Estimates and open items
 ------------------------
@@ -270,7 +275,6 @@ Item                           State
 ``bank_clock_trunk_layers``    74 clock-tree segments above the leaf buffers lie outside M5 and M6 in the bank
 ``top_clock_trunk_layers``     876 clock-tree segments above the leaf buffers lie outside M6 and M7 at the top, 491 of them
                                longer than the 1 um allowed for pin access
-``top_timing_model``           the top's models differ from the routed top by up to 53.8 ps at SS on input and hold checks
 =============================  ============================================================================================
 
 No single ``make signoff`` from a clean checkout has yet built the signed-off commit end to end.

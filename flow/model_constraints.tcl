@@ -1,6 +1,6 @@
 # The SDC drives every input, clocks included, and write_timing_model would count a clock port's
-# driving cell into every arc, so clock ports are left out of set_driving_cell. The level above
-# derates the model's arcs with its own derates, so the model carries none.
+# driving cell into every arc, so clock ports are left out of set_driving_cell. The derates are
+# unset before the model is written, since the level above applies its own to the model's arcs.
 proc read_model_constraints {sdc_file} {
   rename ::set_driving_cell ::set_driving_cell_all
   proc ::set_driving_cell {args} {

@@ -7,15 +7,16 @@ file mkdir $work_dir
 set routed_file $work_dir/routed_$corner.txt
 set model_file $work_dir/model_$corner.txt
 
-# the model in a wrapper of its own ports, or the routed top through the bank's views
+# the late and early models in a wrapper of their ports, or the routed top through the bank's views
 set model [info exists ::env(TIMING_MODEL)]
 if {$model} {
   foreach lib $lvt_slow_libs {
     read_liberty [string map [list _SS_ _${corner}_] $lib]
   }
-  read_liberty $::env(TIMING_MODEL)
+  read_liberty -max $::env(TIMING_MODEL)
+  read_liberty -min $::env(TIMING_EARLY_MODEL)
   set ports {}
-  foreach pin [get_lib_pins */$design/*] {
+  foreach pin [get_lib_pins ${design}_$corner/$design/*] {
     set name [get_name $pin]
     if {[string first {[} $name] >= 0} {
       continue

@@ -85,9 +85,9 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `make own-check-cases` | the own checks on their bad inputs |
 | `make model` | the Murphi models of the protocol and the bank pipeline |
 | `make check-reports` | the project's own checks on their good and bad cases |
-| `make views` | the hand-off views in `build/views/`, from both levels' final databases as they stand (no flow stage runs): the top's GDS with the banks merged in and the bank's GDS, both abstracts, Liberty models at SS, TT and FF, netlists with supply pins, SPEF, and the top's SDC for func and shift |
+| `make views` | the hand-off views in `build/views/`, from both levels' final databases as they stand (no flow stage runs): the top's GDS with the banks merged in and the bank's GDS, both abstracts, late and early Liberty models at SS, TT and FF, netlists with supply pins, SPEF, and the top's SDC for func and shift |
 | `make abstract-tracks`, `make abstract-tracks-case` | the reserved M7 tracks of the top's abstract, on the abstract and on its bad case |
-| `make model-timing` | the top's models at SS and FF against the routed top, port by port |
+| `make model-timing` | the top's late and early models at SS and FF against the routed top, port by port |
 
 ## Layout of the repository
 
