@@ -31,6 +31,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``top-fix-third``           top         routed, fix, GDS    -10.3      -10.3      +18.6     0         0      458.46 x 352.62 um            top-fix-third
 ``top-fix-fourth``          top         routed, fix, GDS    -9.1       -9.1       +18.8     0         0      458.46 x 352.62 um            top-fix-fourth
 ``top-fix-fifth``           top         routed, fix, GDS    +28.0      0.0        +18.8     0         0      458.46 x 352.62 um            top-fix-fifth
+``bank-trunks-drawn``       bank        detailed route      n/a        n/a        n/a       0         0      85.7 x 137.16 um              bank-trunks-drawn
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ======================  ==============================================================  ===================
