@@ -175,7 +175,9 @@ foreach inst [$block getInsts] {
 # A shape is free when no other net's shape comes within the spacing across its direction, or
 # within a pitch along it (at least 40 nm, past the kit's 31 and 40 nm end-to-end rules). Another
 # trunk, or a shape of the same net that the shape does not touch, also keeps the next track free,
-# corners stay 22 nm apart on M2 and M3 and 42 nm above (the kit's 20 and 40 nm corner rules), and on the layers with a wide-metal rule (72 nm, M4 up)
+# corners stay 22 nm apart on M2 and M3 and 42 nm above along both axes (the kit's 20 and 40 nm
+# corner rules, which the sign-off check applies to each axis, not to the diagonal: a corner 33 and
+# 36 nm off a supply via's pad failed there), and on the layers with a wide-metal rule (72 nm, M4 up)
 # shapes wider than the minimum keep 76 nm all round. A macro's own obstruction on its pin's
 # layer is passed over for that pin's stack, since its pins lie under the cover.
 set wide_gap [expr {round(0.076 * $dbu)}]
@@ -231,7 +233,7 @@ proc free {level left bottom right top net {exempt {}}} {
         }
         set dx [expr {max($x1 - $right, $left - $x2)}]
         set dy [expr {max($y1 - $top, $bottom - $y2)}]
-        if {$dx > 0 && $dy > 0 && $dx * $dx + $dy * $dy < $corner * $corner} {
+        if {$dx > 0 && $dy > 0 && $dx < $corner && $dy < $corner} {
           return 0
         }
       }
@@ -603,7 +605,9 @@ foreach net $trunks {
 }
 
 # Nets are drawn longest first. Those that find no room are drawn first in the next round, which
-# starts again from no trunks, and those still left after the last round go to the router.
+# starts again from no trunks, and those still left after the last round go to the router. A round
+# that draws no more nets than the best before it ends the rounds (on the bank of run
+# top-cts-second, rounds 2 to 4 drew 239, 238 and 239 of 240 after 239 in round 1, for 9 minutes).
 set order {}
 foreach net $trunks {
   set box [$net getTermBBox]
@@ -625,9 +629,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   puts "clock trunks round $round: [expr {[llength $trunks] - [llength $failed]}] of [llength $trunks] drawn, [expr {[clock seconds] - $start_time}] s"
-  if {![llength $best] || [llength $failed] < [llength [lindex $best 0]]} {
-    set best [list $failed $reasons [array get drawn]]
+  if {[llength $best] && [llength $failed] >= [llength [lindex $best 0]]} {
+    break
   }
+  set best [list $failed $reasons [array get drawn]]
   if {![llength $failed]} {
     break
   }
