@@ -179,7 +179,8 @@ foreach inst [$block getInsts] {
 # corner rules, which the sign-off check applies to each axis, not to the diagonal: a corner 33 and
 # 36 nm off a supply via's pad failed there), and on the layers with a wide-metal rule (72 nm, M4 up)
 # shapes wider than the minimum keep 76 nm all round. A macro's own obstruction on its pin's
-# layer is passed over for that pin's stack, since its pins lie under the cover.
+# layer, and on that layer only, is passed over for that pin's stack and branch, since its pins
+# lie under the cover (exempt: the obstruction's owner and the pin's level).
 set wide_gap [expr {round(0.076 * $dbu)}]
 set end_gap [expr {round(0.040 * $dbu)}]
 set corner_gap [expr {round(0.022 * $dbu)}]
@@ -212,7 +213,7 @@ proc free {level left bottom right top net {exempt {}}} {
       }
       foreach shape $near {
         lassign $shape x1 y1 x2 y2 owner wide
-        if {$owner eq $exempt} {
+        if {$owner eq [lindex $exempt 0] && $level == [lindex $exempt 1]} {
           continue
         }
         if {$owner eq $net && $left <= $x2 && $right >= $x1 && $bottom <= $y2 && $top >= $y1} {
@@ -450,7 +451,7 @@ proc net_pins {net end_level} {
     set box [$iterm getBBox]
     set pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lassign [access_points $iterm] level points
-    set exempt [expr {[[$inst getMaster] isBlock] ? "obstruction [$inst getName]" : {}}]
+    set exempt [expr {[[$inst getMaster] isBlock] ? [list "obstruction [$inst getName]" $level] : {}}]
     lappend pins [list "[$inst getName]/[[$iterm getMTerm] getName]" $level $points $pin_box $exempt]
   }
   foreach bterm [$net getBTerms] {
@@ -523,6 +524,7 @@ proc draw_comb {net spine_level end_level} {
     set shapes {}
     set chains {}
     set along {}
+    set placed {}
     foreach pin $pins {
       lassign $pin pin_name options exempt
       set found 0
@@ -530,12 +532,36 @@ proc draw_comb {net spine_level end_level} {
         lassign $option stack x y
         set joint [expr {$vertical_spine ? [list $track $y] : [list $x $track]}]
         lassign $joint joint_x joint_y
-        if {![step_allowed $end_level [expr {abs($joint_x - $x) + abs($joint_y - $y)}] \
-          $::via([expr {$end_level - 1}]) $::via($::joint_level)]} {
+        set branch [list [list wire $end_level $x $y {*}$joint] [list via $::joint_level {*}$joint]]
+        set length [expr {abs($joint_x - $x) + abs($joint_y - $y)}]
+        set lower $::via($::joint_level)
+        # A branch on the track of an earlier branch of the net, on the same side of the spine,
+        # ends where it meets that branch: on run make-signoff-second two branches lay one over
+        # the other, and the extraction left that net out.
+        set branch_track [expr {$vertical_spine ? $y : $x}]
+        set pin_end [expr {$vertical_spine ? $x : $y}]
+        set reach -1
+        foreach earlier $placed {
+          lassign $earlier earlier_track earlier_end
+          if {$earlier_track == $branch_track && ($earlier_end - $track) * ($pin_end - $track) > 0} {
+            set reach [expr {max($reach, abs($earlier_end - $track))}]
+          }
+        }
+        if {$reach >= 0 && abs($pin_end - $track) <= $reach} {
+          set branch {}
+          set length -1
+        } elseif {$reach >= 0} {
+          set meet [expr {$track + ($pin_end > $track ? $reach : -$reach)}]
+          set point [expr {$vertical_spine ? [list $meet $y] : [list $x $meet]}]
+          set branch [list [list wire $end_level $x $y {*}$point]]
+          set length [expr {abs($pin_end - $meet)}]
+          set lower $::via([expr {$end_level - 1}])
+        }
+        if {$length >= 0 && ![step_allowed $end_level $length $::via([expr {$end_level - 1}]) $lower]} {
           continue
         }
-        set branch [list [list wire $end_level $x $y {*}$joint] [list via $::joint_level {*}$joint]]
-        if {[shapes_free [concat $stack $branch] $name]} {
+        if {[shapes_free [concat $stack $branch] $name $exempt]} {
+          lappend placed [list $branch_track $pin_end]
           lappend shapes {*}$stack {*}$branch
           lappend chains [concat $stack $branch]
           foreach box [shape_boxes [concat $stack $branch]] {
@@ -608,11 +634,23 @@ foreach net $trunks {
 # starts again from no trunks, and those still left after the last round go to the router. A round
 # that draws no more nets than the best before it ends the rounds (on the bank of run
 # top-cts-second, rounds 2 to 4 drew 239, 238 and 239 of 240 after 239 in round 1, for 9 minutes).
+# A net whose pins all lie within a box of 1 um by 1 um (the pin-access allowance of the
+# clock-layer check) is left to the router as a local net: a wire between such pins stays within
+# the allowance of each, and the check measures it all the same. On the top these are the
+# abutting delay buffers of the tree's balancing chains, where two stacks at neighbouring pins
+# found no room.
 set order {}
+set local {}
 foreach net $trunks {
   set box [$net getTermBBox]
+  if {[$box dx] <= $dbu && [$box dy] <= $dbu} {
+    lappend local $net
+    continue
+  }
   lappend order [list $net [expr {[$box dx] + [$box dy]}]]
 }
+puts "clock trunks: [llength $local] local nets left to the router"
+set trunks [lmap item $order {lindex $item 0}]
 set order [lmap item [lsort -integer -decreasing -index 1 $order] {lindex $item 0}]
 set rounds 4
 set best {}
@@ -653,7 +691,8 @@ foreach reason $reasons {
 
 # each chain of shapes as one path, and the chains kept beside the database for the stages that
 # hold the trunks while they route other nets
-set chain_file [open $build_dir/10_trunks.chains w]
+set output [expr {[info exists ::env(TRUNK_OUTPUT)] ? $::env(TRUNK_OUTPUT) : "$build_dir/10_trunks"}]
+set chain_file [open $output.chains w]
 foreach net $trunks {
   if {![info exists drawn([$net getName])]} {
     continue
@@ -678,6 +717,6 @@ foreach {name chains} [array get drawn] {
     }
   }
 }
-puts "clock trunks [llength $trunks]: [expr {[llength $trunks] - [llength $failed]}] drawn with $segments segments and $vias vias, [llength $failed] left to the router"
+puts "clock trunks [llength $trunks]: [expr {[llength $trunks] - [llength $failed]}] drawn with $segments segments and $vias vias, [llength $failed] left to the router, and [llength $local] local nets"
 
-write_db $build_dir/10_trunks.odb
+write_db $output.odb

@@ -57,52 +57,7 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Only new and resized cells move in legalization, so the routes of every other cell stay valid.
-# Nets on the pins of new, resized or moved cells are routed again. The incremental global route
-# keeps every other net's guides; with the global route stage's layer adjustments it gave no
-# detoured guides on the ECO'd third routed top (the ECO stage's first form, without them, gave
-# 46 nets detoured guides on that top).
-proc legalize_and_route {block before congestion_file} {
-  set changed {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set rerouted [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-        continue
-      }
-      dict set rerouted [$net getName] 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "fix: [llength $changed] cells added or resized, [dict size $rerouted] nets routed again"
-  global_route -end_incremental -congestion_report_file $congestion_file
-}
-
-proc masters {block} {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # cells and masters, and every net's pins, as extracted
 set before [masters $block]
@@ -368,7 +323,7 @@ restore $block $spef $pins_before $before "shift hold repair"
 set_dont_use $delay_cells
 file delete $spef
 
-legalize_and_route $block $before $report_dir/congestion_fix.rpt
+legalize_and_route $block $before $report_dir/congestion_fix.rpt fix
 
 # nets whose guides span more than twice their cells' extent plus 40 um
 set detoured 0
@@ -431,18 +386,23 @@ if {[llength $missing]} {
 # its first pass on the ECO'd third routed top (2.6 million on the second routed top), so every
 # signal wire is dropped and routed from the guides, which stay those of the ECO stage on the nets
 # that the repair left alone.
+# With drawn trunks, the stage ends here: the clock trunks are drawn on the guides' database and
+# held while the detailed router routes the rest (flow/draw_trunks.tcl, flow/detail_route.tcl).
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $report_dir/fix_drc.rpt -verbose 1
-set missing [unrouted_nets $block wire]
-if {[llength $missing]} {
-  error "fix: [llength $missing] signal nets have no wires, first: [lrange $missing 0 4]"
+if {$::env(TRUNKS) eq "drawn"} {
+  write_db $build_dir/11_fix_grt.odb
+} else {
+  detailed_route -output_drc $report_dir/fix_drc.rpt -verbose 1
+  set missing [unrouted_nets $block wire]
+  if {[llength $missing]} {
+    error "fix: [llength $missing] signal nets have no wires, first: [lrange $missing 0 4]"
+  }
+  set channel [open $report_dir/route_violations.txt w]
+  puts $channel "detailed route violations [drt::detailed_route_num_drvs] after the last timing repair"
+  close $channel
+  write_db $build_dir/11_fix.odb
 }
-set channel [open $report_dir/route_violations.txt w]
-puts $channel "detailed route violations [drt::detailed_route_num_drvs] after the last timing repair"
-close $channel
-
-write_db $build_dir/11_fix.odb

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/11_route.odb
+read_db $build_dir/11_eco.odb
 set block [ord::get_db_block]
 
 # filler in every row gap, padding sites included. decap cells stay out, because cells added

@@ -188,3 +188,20 @@ proc release_trunks {block chain_file obstructions} {
   close $channel
   return $released
 }
+
+# every signal net with two pins or more has a wire after detailed routing
+proc check_routed_wires {block} {
+  set missing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] signal nets have no wires, first: [lrange $missing 0 4]"
+  }
+}

@@ -90,3 +90,17 @@ Flat setup now meets across the hierarchy: the clock-gate enable path that misse
    :width: 480
 
 The picture was drawn by ``make top-images`` from this run's GDS.
+
+Setup uncertainty inside the fix stage
+--------------------------------------
+
+The fix stage asks more setup slack of some endpoints by raising the setup uncertainty on their clock pins inside its own session: on the eight bank clock pins by the bank view allowance (30 + 25 ps), and, in each setup round, on the clock pin of every endpoint that the repair's view read as meeting but the extracted parasitics did not.
+This run's fix-stage log holds 14 such settings, for example::
+
+   fix: u_return_network.lane[0].u_lane.u_spine_gate.u_icg_part12/ENA -3.1 ps, 56.7 ps in the repair's view; setup uncertainty 89.9 ps on u_return_network.lane[0].u_lane.u_spine_gate.u_icg_part12/CLK
+   fix: g_bank[5].u_bank/req_prim[11] 20.9 ps, 43.2 ps in the repair's view; setup uncertainty 77.3 ps on g_bank[5].u_bank/core_clk
+
+After its setup rounds the stage reads the shift constraints (``read_sdc``) for the shift-mode hold repair.
+A test session on the bank (``set_clock_uncertainty -setup`` on one register's clock pin, then ``read_sdc`` of the shift constraints, then the pin's setup check reported again) showed that the later ``read_sdc`` does not clear a pin's uncertainty: the shift-mode hold repair of the fix stage runs with the raised setup uncertainties still in place, which only makes its setup margin stricter on those endpoints.
+The settings reach no later stage and not the sign-off: ``write_db`` stores no timing constraints, and the finish stage, the final reports and ``signoff run`` each read ``constraints/pcache.func.sdc`` or ``constraints/pcache.shift.sdc`` afresh (30 ps setup and 8 ps hold uncertainty on all clocks).
+Every clock-uncertainty line of this run's final setup report (``reports/final_func_setup.rpt``) reads -30.0 ps, and every line of its FF hold report reads 8.0 ps.
