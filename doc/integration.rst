@@ -272,9 +272,13 @@ These items stand open in the pending list, each with its figure:
 =============================  ============================================================================================
 Item                           State
 =============================  ============================================================================================
-``bank_clock_trunk_layers``    74 clock-tree segments above the leaf buffers lie outside M5 and M6 in the bank
-``top_clock_trunk_layers``     876 clock-tree segments above the leaf buffers lie outside M6 and M7 at the top, 491 of them
-                               longer than the 1 um allowed for pin access
+``top_clock_trunk_layers``     894 clock-tree segments above the leaf buffers lie outside M6 and M7 at the top of run
+                               ``make-signoff-second``, whose top left its trunks to the router; the flow now draws them
+                               (0 on run ``top-trunks-drawn``, outside a clean run)
+``make_signoff_clean``         ``make-signoff-second`` built both levels from a clean checkout in 3 h 1 min and failed on
+                               the bank's parasitics and FF hold (-4.7 ps); both are repaired in the flow, which no clean
+                               run has built yet
 =============================  ============================================================================================
 
-No single ``make signoff`` from a clean checkout has yet built the signed-off commit end to end.
+The bank's clock trunks lie on M5 and M6 alone (0 segments off layer on run ``make-signoff-second``).
+The layout that these notes describe, and that gives SIGNOFF PASS at both levels, is that of runs ``top-cts-second`` (bank) and ``top-fix-fifth`` (top); no single ``make signoff`` from a clean checkout has yet ended in SIGNOFF PASS at both levels.

@@ -32,31 +32,37 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``top-fix-fourth``          top         routed, fix, GDS    -9.1       -9.1       +18.8     0         0      458.46 x 352.62 um            top-fix-fourth
 ``top-fix-fifth``           top         routed, fix, GDS    +28.0      0.0        +18.8     0         0      458.46 x 352.62 um            top-fix-fifth
 ``bank-trunks-drawn``       bank        detailed route      n/a        n/a        n/a       0         0      85.7 x 137.16 um              bank-trunks-drawn
+``make-signoff-second``     bank        routed, GDS         +21.5      0.0        -4.7      0         0      85.7 x 137.16 um              make-signoff-second
+``make-signoff-second``     top         routed, fix, GDS    +31.1      0.0        +18.8     0         0      458.46 x 352.62 um            make-signoff-second
+``top-trunks-drawn``        top         routed, fix         +17.2      0.0        +11.0     0         0      458.46 x 352.62 um            top-trunks-drawn
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
-======================  ==============================================================  ===================
-Sign-off run            Verdict                                                         Record
-======================  ==============================================================  ===================
-``bank-route-first``    FAIL: mutants, crossings, record; open: slack, electrical       bank-route-first
-``top-route-first``     FAIL: crossings, power, ir, parasitics, slack, electrical,      top-route-first
-                        levels, record
-``bank-route-second``   PASS, 27 checks                                                 bank-route-second
-``top-route-second``    timing and layout groups: FAIL: ir, slack, electrical           top-route-second
-``top-route-third``     timing group: open slack, electrical; layout group: 4 passed,   top-route-third
-                        power and ir could not run without the bank's GDS
-``bank-route-third``    PASS, 27 checks                                                 bank-route-third
-``top-eco-second``      not ended: 21 checks passed (slack, ir, drc, lvs among them),   top-eco-second
-                        electrical open (scan-enable slew, 48 unbuffered ports)
-``top-eco-third``       PASS, 29 checks                                                 top-eco-third
-``make-signoff-first``  bank: FAIL on record alone, then PASS, 28 checks, after         make-signoff-first
-                        ``--record``; top: 12 passed, 17 stopped on a missing view
-``top-cts-second``      bank: PASS, 28 checks; top: FAIL: clocks (one pin's slew), and  top-cts-second
-                        levels and record until the bank had its own run, then PASS
-``top-fix-second``      top: FAIL: slack alone (hold -1.0 ps at FF on one path), 29     top-fix-second
-                        passed, clocks among them; bank: PASS, 27 checks (--record)
-``top-fix-third``       top: stopped early (final report setup -10.3 ps)                top-fix-third
-``top-fix-fourth``      top: FAIL: slack (setup -9.1 ps on one clock-gate enable) and   top-fix-fourth
-                        record (cell area 2.7% over); 28 passed, clocks among them
-``top-fix-fifth``       top: FAIL: record alone (cell area 2.7% over that of            top-fix-fifth
-                        ``top-eco-third``), then PASS, 29 checks, after ``--record``
-======================  ==============================================================  ===================
+========================  ==============================================================  ===================
+Sign-off run              Verdict                                                         Record
+========================  ==============================================================  ===================
+``bank-route-first``      FAIL: mutants, crossings, record; open: slack, electrical       bank-route-first
+``top-route-first``       FAIL: crossings, power, ir, parasitics, slack, electrical,      top-route-first
+                          levels, record
+``bank-route-second``     PASS, 27 checks                                                 bank-route-second
+``top-route-second``      timing and layout groups: FAIL: ir, slack, electrical           top-route-second
+``top-route-third``       timing group: open slack, electrical; layout group: 4 passed,   top-route-third
+                          power and ir could not run without the bank's GDS
+``bank-route-third``      PASS, 27 checks                                                 bank-route-third
+``top-eco-second``        not ended: 21 checks passed (slack, ir, drc, lvs among them),   top-eco-second
+                          electrical open (scan-enable slew, 48 unbuffered ports)
+``top-eco-third``         PASS, 29 checks                                                 top-eco-third
+``make-signoff-first``    bank: FAIL on record alone, then PASS, 28 checks, after         make-signoff-first
+                          ``--record``; top: 12 passed, 17 stopped on a missing view
+``top-cts-second``        bank: PASS, 28 checks; top: FAIL: clocks (one pin's slew), and  top-cts-second
+                          levels and record until the bank had its own run, then PASS
+``top-fix-second``        top: FAIL: slack alone (hold -1.0 ps at FF on one path), 29     top-fix-second
+                          passed, clocks among them; bank: PASS, 27 checks (--record)
+``top-fix-third``         top: stopped early (final report setup -10.3 ps)                top-fix-third
+``top-fix-fourth``        top: FAIL: slack (setup -9.1 ps on one clock-gate enable) and   top-fix-fourth
+                          record (cell area 2.7% over); 28 passed, clocks among them
+``top-fix-fifth``         top: FAIL: record alone (cell area 2.7% over that of            top-fix-fifth
+                          ``top-eco-third``), then PASS, 29 checks, after ``--record``
+``make-signoff-second``   bank: FAIL: parasitics (one trunk net not extracted) and slack  make-signoff-second
+                          (hold -4.7 ps at FF), 27 passed; top: FAIL: levels alone, 29
+                          passed
+========================  ==============================================================  ===================

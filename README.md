@@ -16,8 +16,10 @@ The top gave SIGNOFF PASS first on run `top-eco-third` (29 checks), whose stages
 The tree stage now splits such groups and balances clusters as well as groups; run `top-cts-second` rebuilt both levels with it from a clean build folder: the bank repeated its figures exactly and gave SIGNOFF PASS again, and the top's sign-off failed `clocks` alone on one far register's clock slew, with flat setup missed by 4.9 ps on paths into a bank.
 The fix stage then gained an allowance for the derates that the bank's views leave out, and splits a far register off an over-slewed clock net (runs `top-fix-second` to `top-fix-fourth`), but its repair timed the nets of the cells that it resized with far too fast estimates, and `top-fix-fourth` missed setup by 9.1 ps on one clock-gate enable path.
 Since run `top-fix-fifth` those nets take their extracted parasitics back after each repair, and setup is repaired in rounds that ask each short endpoint for its measured gap: that top, the one the committed flow builds, gives SIGNOFF PASS (29 checks, run with `--record` after a first run had failed `record` alone on its cell area, 2.7% over that of `top-eco-third`; setup +27.3 ps at SS, hold +18.8 ps at FF), and meets setup (+29.9 ps), hold (+6.3 ps), skew (72.4 ps) and insertion (574.3 ps) flat across the hierarchy.
-Its stages before the ECO are those of run `top-cts-second`, built from a clean build folder, and its ECO stage that of run `top-fix-third`; the ECO and fix stages ran at their pinned 9 threads. No single `make signoff` from a clean checkout has yet built this commit end to end.
-The clock trunks leave their layers in places at both levels (pending).
+Its stages before the ECO are those of run `top-cts-second`, built from a clean build folder, and its ECO stage that of run `top-fix-third`; the ECO and fix stages ran at their pinned 9 threads.
+The clock trunks are now drawn by script on their layers at both levels and held while the rest is routed (runs `bank-trunks-drawn`, `top-trunks-drawn`: 0 segments off layer at each level).
+`make signoff` from a clean checkout of `e14a143`, with the bank's trunks drawn (run `make-signoff-second`), built both levels and ran every check in 3 h 1 min, against about nine hours for `make-signoff-first`; it failed on the bank alone: one drawn trunk net was left out of the extraction, and hold at FF missed by 4.7 ps, since the drawn trunks carry more wire than the global-route repair saw (the top passed its 29 other checks, setup +31.1 ps, hold +18.8 ps).
+Both causes are repaired in the flow (a branch of a drawn trunk ends where it meets another on its track, and a hold ECO stage follows the bank's route), and the top's trunks are drawn too, but no clean run has built that flow yet (pending `make_signoff_clean`, `top_clock_trunk_layers`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,7 +37,7 @@ The clock trunks leave their layers in places at both levels (pending).
 | Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.649% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-fix-fifth` |
 | Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-fix-fifth` |
 | Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-fix-fifth` |
-| Clock trunk segments off their layers | 0 | 74 bank, 876 top | `top-cts-second`, `top-fix-fifth` |
+| Clock trunk segments off their layers | 0 | 0 bank (clean build); 894 top with the trunks left to the router, 0 top with the trunks drawn | `make-signoff-second`, `top-trunks-drawn` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
@@ -77,7 +79,7 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make test` | the CI sequence: lock, design, bench, coverage and mutants on the RTL, the bank flow to stitched placement with its early sign-off and floorplan check, the top's early sign-off on its netlist, and the check scripts' own cases |
 | `make bank-place`, `make top-place` | one level through placement |
-| `make bank-final-report`, `make bank-gds` | the bank through routing to its GDS and final reports |
+| `make bank-final-report`, `make bank-gds` | the bank through routing and its hold ECO to its GDS and final reports |
 | `make signoff` | both levels from a clean checkout to GDS (the top routed beside the bank against its global-route views, then repaired against the finished bank's views in its ECO stage), their final reports, `signoff` at both levels (the bank's beside the top's ECO and fix stages) and every own check |
 | `make top-route`, `make top-eco`, `make top-fix`, `make top-gds` | the top through detailed routing, through its post-route timing repair (repair, then global and detailed routing from scratch), through a last repair whose changed nets alone get new guides, and to its GDS |
 | `make flat-timing` | timing, skew and insertion of the two levels together, after the sign-off runs (both modes at SS and FF, side by side) |
