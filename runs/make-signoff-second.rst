@@ -85,3 +85,41 @@ Causes and what was changed
 - The top's 894 segments: the top's trunks were left to the router in this commit; they are drawn from ``341413e`` on (run ``top-trunks-drawn``: 0).
 
 A clean ``make signoff`` of a commit with these changes is the next run.
+
+The bank of 341413e from a clean clone
+---------------------------------------
+
+To check the repaired bank flow end to end before the next clean run, ``make signoff-bank`` was run in a fresh clone of ``341413e`` (beside the lock, empty build folder, pinned thread counts), beside the CI sequence and the top drawing's route of run ``top-trunks-drawn``.
+
+=====================  ==========  ======================================================
+Stage                  Wall time   Result
+=====================  ==========  ======================================================
+bank to global route   6 min 47 s  slower than above, beside the other runs
+bank trunks            200 s       191 of 191 drawn in one round, 49 local nets
+bank detailed route    1,872 s     0 violations
+bank hold ECO          2,037 s     FF hold -4.4 ps before, 148 cells added or resized,
+                                   +12.0 ps in the repair's view; 0 route violations
+finish, GDS, reports   136 s
+=====================  ==========  ======================================================
+
+The final report's own lines::
+
+   padding_violations 0
+   clock_trunk_segments_off_layer 0
+   reserved_track_offenders 0
+   slvt_failures 0
+   setup slow: worst slack 25.1 ps, total negative slack 0.0 ps
+   hold fast: worst slack 11.3 ps, total negative slack 0.0 ps
+
+The bank's sign-off run (``signoff run signoff/pcache_bank.toml -j 4``):
+::
+
+   PASS  parasitics   3 of 3 items passed, 212 s
+   PASS  slack        36 of 36 items passed, 212 s
+   PASS  mutants      2 of 2 items passed, 1203 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=4483.7 power_mw=41.539 setup_slack_ns=0.024718 hold_slack_ns=0.011325 ...
+   SIGNOFF PASS pcache_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff-bank`` took 5,896 s in all and exited 0.
+The bank's two failures of this run are therefore gone in ``341413e``; the top has not been built with it from a clean checkout.

@@ -43,6 +43,9 @@ Causes met on the way
 - The one net left to the router, ``clkdelay_257_net`` (a delay buffer to a clock gate 1.25 um away), found no free stack at the buffer's output; its routed wires stay within the allowance.
 - The two ``reg_clk`` trunk nets with buffers in them take those buffers from the tree stage's own long-wire repair (run ``bank-trunks-drawn``); they are drawn like the tree's other nets.
 
+The drawing of ``341413e``, where a branch also ends where it meets an earlier branch of its net on the same track, drew the same database again: 310 local nets, 298 of 299 drawn (340 s for round 1, 590 s in all, beside other runs), 6,635 segments and 7,461 vias, and again ``clkdelay_257_net`` left to the router.
+Routed around it at 6 threads (2,272 s, 0 violations in iteration 8) and filled, it gave ``clock_trunk_segments_off_layer 0`` of 609 nets as well; the sign-off routing check and the final report were not run on it.
+
 Timing
 ------
 

@@ -19,7 +19,7 @@ Since run `top-fix-fifth` those nets take their extracted parasitics back after 
 Its stages before the ECO are those of run `top-cts-second`, built from a clean build folder, and its ECO stage that of run `top-fix-third`; the ECO and fix stages ran at their pinned 9 threads.
 The clock trunks are now drawn by script on their layers at both levels and held while the rest is routed (runs `bank-trunks-drawn`, `top-trunks-drawn`: 0 segments off layer at each level).
 `make signoff` from a clean checkout of `e14a143`, with the bank's trunks drawn (run `make-signoff-second`), built both levels and ran every check in 3 h 1 min, against about nine hours for `make-signoff-first`; it failed on the bank alone: one drawn trunk net was left out of the extraction, and hold at FF missed by 4.7 ps, since the drawn trunks carry more wire than the global-route repair saw (the top passed its 29 other checks, setup +31.1 ps, hold +18.8 ps).
-Both causes are repaired in the flow (a branch of a drawn trunk ends where it meets another on its track, and a hold ECO stage follows the bank's route), and the top's trunks are drawn too, but no clean run has built that flow yet (pending `make_signoff_clean`, `top_clock_trunk_layers`).
+Both causes are repaired in the flow (a branch of a drawn trunk ends where it meets another on its track, and a hold ECO stage follows the bank's route), and the top's trunks are drawn too, and the bank of that flow (`341413e`), built alone from a clean clone, gives SIGNOFF PASS (29 checks, hold +11.3 ps at FF, 0 trunk segments off layer); no clean `make signoff` of both levels has built it yet (pending `make_signoff_clean`, `top_clock_trunk_layers`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
