@@ -267,18 +267,15 @@ Every timing figure through the SRAMs, among them the latest ``core_clk`` sink a
 
 The sign-off DRC deck ran on a sample of windows (332 of the top's 1,656 and 36 of the bank's 126), and the kit has no LVS deck, so LVS traced the layout's metal and vias to the cells' pins and extracted no devices.
 
-These items stand open in the pending list, each with its figure:
+This item stands open in the pending list, with its figures:
 
 =============================  ============================================================================================
 Item                           State
 =============================  ============================================================================================
-``top_clock_trunk_layers``     894 clock-tree segments above the leaf buffers lie outside M6 and M7 at the top of run
-                               ``make-signoff-second``, whose top left its trunks to the router; the flow now draws them
-                               (0 on run ``top-trunks-drawn``, outside a clean run)
-``make_signoff_clean``         ``make-signoff-second`` built both levels from a clean checkout in 3 h 1 min and failed on
-                               the bank's parasitics and FF hold (-4.7 ps); both are repaired in the flow, which no clean
-                               run has built yet
+``make_signoff_clean``         ``make-signoff-third`` built both levels from a clean checkout in 3 h 27 min with the clock
+                               trunks drawn on their layers (0 segments off layer at both levels); its bank gives SIGNOFF
+                               PASS and every own check passed, but its top misses hold by 7.8 ps at SS on three register
+                               ring scan paths, because the trunks are drawn after the top's last timing repair
 =============================  ============================================================================================
 
-The bank's clock trunks lie on M5 and M6 alone (0 segments off layer on run ``make-signoff-second``).
-The layout that these notes describe, and that gives SIGNOFF PASS at both levels, is that of runs ``top-cts-second`` (bank) and ``top-fix-fifth`` (top); no single ``make signoff`` from a clean checkout has yet ended in SIGNOFF PASS at both levels.
+The layout that these notes describe, and that gives SIGNOFF PASS at both levels, is that of runs ``top-cts-second`` (bank) and ``top-fix-fifth`` (top), whose top has 876 clock trunk segments off M6 and M7; no single ``make signoff`` from a clean checkout has yet ended in SIGNOFF PASS at both levels.

@@ -35,6 +35,8 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``make-signoff-second``     bank        routed, GDS         +21.5      0.0        -4.7      0         0      85.7 x 137.16 um              make-signoff-second
 ``make-signoff-second``     top         routed, fix, GDS    +31.1      0.0        +18.8     0         0      458.46 x 352.62 um            make-signoff-second
 ``top-trunks-drawn``        top         routed, fix         +17.2      0.0        +11.0     0         0      458.46 x 352.62 um            top-trunks-drawn
+``make-signoff-third``      bank        routed, ECO, GDS    +25.1      0.0        +11.3     0         0      85.7 x 137.16 um              make-signoff-third
+``make-signoff-third``      top         routed, fix, GDS    +0.7       0.0        -2.1      0         0      458.46 x 352.62 um            make-signoff-third
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ========================  ==============================================================  ===================
@@ -65,4 +67,7 @@ Sign-off run              Verdict                                               
 ``make-signoff-second``   bank: FAIL: parasitics (one trunk net not extracted) and slack  make-signoff-second
                           (hold -4.7 ps at FF), 27 passed; top: FAIL: levels alone, 29
                           passed
+``make-signoff-third``    bank: PASS, 29 checks, and PASS with ``--release``; top:        make-signoff-third
+                          FAIL: slack (hold -7.8 ps at SS, 3 endpoints) and record
+                          (setup +0.7 ps, hold), 28 passed
 ========================  ==============================================================  ===================

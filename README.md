@@ -10,16 +10,19 @@ The pictures show the routed bank of run `bank-route-third` (two columns of thre
 
 ## Targets and results
 
-The bank is signed off: `signoff run signoff/pcache_bank.toml` gives SIGNOFF PASS on run `bank-route-third` at the frozen outline (and gave it on `bank-route-second` at the earlier one).
-The top gave SIGNOFF PASS first on run `top-eco-third` (29 checks), whose stages before the ECO ran on earlier commits; the signed-off top is now that of run `top-fix-fifth` (below).
-`make signoff` from a clean checkout (run `make-signoff-first`) rebuilt both levels to GDS: its bank gives SIGNOFF PASS (28 checks, +29.9 ps setup, +5.7 ps hold at FF), but its top missed setup by 44.9 ps at SS, since one late group of registers set the clock tree's balancing target.
-The tree stage now splits such groups and balances clusters as well as groups; run `top-cts-second` rebuilt both levels with it from a clean build folder: the bank repeated its figures exactly and gave SIGNOFF PASS again, and the top's sign-off failed `clocks` alone on one far register's clock slew, with flat setup missed by 4.9 ps on paths into a bank.
-The fix stage then gained an allowance for the derates that the bank's views leave out, and splits a far register off an over-slewed clock net (runs `top-fix-second` to `top-fix-fourth`), but its repair timed the nets of the cells that it resized with far too fast estimates, and `top-fix-fourth` missed setup by 9.1 ps on one clock-gate enable path.
-Since run `top-fix-fifth` those nets take their extracted parasitics back after each repair, and setup is repaired in rounds that ask each short endpoint for its measured gap: that top, the one the committed flow builds, gives SIGNOFF PASS (29 checks, run with `--record` after a first run had failed `record` alone on its cell area, 2.7% over that of `top-eco-third`; setup +27.3 ps at SS, hold +18.8 ps at FF), and meets setup (+29.9 ps), hold (+6.3 ps), skew (72.4 ps) and insertion (574.3 ps) flat across the hierarchy.
-Its stages before the ECO are those of run `top-cts-second`, built from a clean build folder, and its ECO stage that of run `top-fix-third`; the ECO and fix stages ran at their pinned 9 threads.
-The clock trunks are now drawn by script on their layers at both levels and held while the rest is routed (runs `bank-trunks-drawn`, `top-trunks-drawn`: 0 segments off layer at each level).
-`make signoff` from a clean checkout of `e14a143`, with the bank's trunks drawn (run `make-signoff-second`), built both levels and ran every check in 3 h 1 min, against about nine hours for `make-signoff-first`; it failed on the bank alone: one drawn trunk net was left out of the extraction, and hold at FF missed by 4.7 ps, since the drawn trunks carry more wire than the global-route repair saw (the top passed its 29 other checks, setup +31.1 ps, hold +18.8 ps).
-Both causes are repaired in the flow (a branch of a drawn trunk ends where it meets another on its track, and a hold ECO stage follows the bank's route), and the top's trunks are drawn too, and the bank of that flow (`341413e`), built alone from a clean clone, gives SIGNOFF PASS (29 checks, hold +11.3 ps at FF, 0 trunk segments off layer); no clean `make signoff` of both levels has built it yet (pending `make_signoff_clean`, `top_clock_trunk_layers`).
+The layout that gives SIGNOFF PASS at both levels is the bank of the clean builds of runs `make-signoff-first` and `top-cts-second` (equal figures) with the top of run `top-fix-fifth` (29 checks, setup +27.3 ps at SS and hold +18.8 ps at FF through the bank's views; flat across the hierarchy setup +29.9 ps, hold +6.3 ps, skew 72.4 ps, insertion 574.3 ps).
+That top's clock trunks were left to the detailed router, and 876 of its segments lie off M6 and M7.
+
+The flow now draws the clock trunks by script on their layers at both levels and holds them while the rest is routed.
+The last clean `make signoff` (run `make-signoff-third`, commit `1dc864b`, empty build folder, 3 h 27 min) built both levels with it from RTL to GDS:
+
+- 0 clock trunk segments off their layers at both levels (240 trunk nets in the bank, 609 at the top);
+- its bank, whose trunks are drawn and whose hold is repaired after its route, gives SIGNOFF PASS (29 checks, also with `--release`: setup +24.7 ps at SS, hold +11.3 ps at FF);
+- every own check passed (scan shift through all chains, the four-state check after reset, padding, reserved tracks and trunk layers at zero, bank utilization, channel widths, SLVT share);
+- the top fails `slack` on three hold endpoints of the register ring's scan paths (-7.8 ps at SS, -2.1 ps at FF) and `record` (setup +0.7 ps against +27.3 ps recorded), and flat timing fails on the same hold path (-10.1 ps); flat skew is 68.7 ps and insertion 479.7 to 548.4 ps.
+
+The top's fix stage repairs timing before its trunks are drawn, and the drawn trunks moved the ring's launch and capture clocks 39 ps apart; a repair after the drawing cost setup on the route that follows it (`runs/make-signoff-third.rst`).
+Drawing the top's trunks ahead of the fix stage's repair is the next change, and `make_signoff_clean` stays pending until a clean run of it passes at both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,12 +40,13 @@ Both causes are repaired in the flow (a branch of a drawn trunk ends where it me
 | Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.649% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-fix-fifth` |
 | Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-fix-fifth` |
 | Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-fix-fifth` |
-| Clock trunk segments off their layers | 0 | 0 bank (clean build); 894 top with the trunks left to the router, 0 top with the trunks drawn | `make-signoff-second`, `top-trunks-drawn` |
+| Clock trunk segments off their layers | 0 | 0 bank, 0 top (clean build, trunks drawn); 876 on the signed-off top of `top-fix-fifth`, whose trunks the router drew | `make-signoff-third` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
 | Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
 | Line and branch coverage | 90% | 100%, 100% | `make test` |
 | Bank count and size | 8 banks; about 22,000 cells a bank, 13,000 at the top and 190,000 placed in all (estimates) | 8 banks: 23,622 cells a bank and 17,646 at the top synthesized, 206,066 placed in all (seven banks would give 182,996); kept at eight because the requirements fix 48 SRAMs, eight partitions in two rows of four and an eight-way hash | `make-signoff-first`, `top-fix-fifth`, `bank-place-85x137` with `top-place-first` |
 | Sign-off | SIGNOFF PASS at both levels | bank PASS (28 checks on its clean build, 27 when run again on it later), top PASS (29 checks) | `top-cts-second` (bank), `top-fix-fifth` (top) |
+| One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | 3 h 27 min; bank PASS (29 checks), own checks pass, top FAIL (hold -7.8 ps at SS on 3 endpoints, record) | `make-signoff-third` (`1dc864b`) |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
