@@ -82,6 +82,8 @@ Own checks: the four-state check after reset 0 failures (its bad case 3,682); th
 Flat timing across the hierarchy (``make flat-timing``) failed in all four sessions on one hold path, the top's failing path above (-10.1 ps at SS, -3.5 ps at FF).
 At SS it measured setup +0.66 ps, core clock skew 68.7 ps and insertion 479.7 to 548.4 ps (limit 595 ps); at FF skew 53.2 ps.
 
+The layout pictures of this run (``make top-images bank-image`` in its clone after it ended) are ``runs/images/top-routed-signoff-third.png`` and ``runs/images/bank-routed-signoff-third.png``.
+
 Causes
 ------
 
