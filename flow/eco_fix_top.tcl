@@ -1,7 +1,17 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] restore_parasitics.tcl]
 
-read_db $build_dir/11_eco.odb
+# The first pass repairs the ECO stage's routed top, whose clock trunks the router drew, and ends
+# on its guides' database; the trunks are then drawn on it and the rest routed around them. The
+# second pass (TRUNK_CHAINS set) repairs that routed top again with the drawn trunks in place: on
+# make-signoff-third the drawing moved the register ring's launch and capture clocks 39 ps apart,
+# and the routed top missed hold by 7.8 ps at SS on paths that the first pass had left at 30 ps.
+# Its cells on the trunk nets stay as they are and the trunks' wires are kept, so the route that
+# follows changes data wires only, which the setup margin allows for.
+set source [expr {[info exists ::env(FIX_SOURCE)] ? $::env(FIX_SOURCE) : "$build_dir/11_eco.odb"}]
+set output [expr {[info exists ::env(FIX_OUTPUT)] ? $::env(FIX_OUTPUT) : "$build_dir/11_fix_grt.odb"}]
+set held_chains [expr {[info exists ::env(TRUNK_CHAINS)] ? $::env(TRUNK_CHAINS) : ""}]
+read_db $source
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] corners_top.tcl]
@@ -58,6 +68,30 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 source [file join [file dirname [info script]] eco_common.tcl]
+
+# the drawn trunks of the second pass, and their pins
+set trunk_nets [dict create]
+if {$held_chains ne ""} {
+  set channel [open $held_chains]
+  while {[gets $channel line] >= 0} {
+    set net [$block findNet [lindex $line 0]]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "fix: drawn trunk [lindex $line 0] has no wires in $source"
+    }
+    dict set trunk_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  close $channel
+  set untouched 0
+  dict for {name -} $trunk_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr untouched
+      }
+    }
+  }
+  puts "fix: [dict size $trunk_nets] drawn trunk nets kept, $untouched cell pins on them untouched"
+}
 
 # cells and masters, and every net's pins, as extracted
 set before [masters $block]
@@ -210,6 +244,10 @@ foreach net_name [dict keys $clock_nets] {
     continue
   }
   set parent [$driver_input getNet]
+  if {[dict exists $trunk_nets [$parent getName]]} {
+    puts "fix: $net_name over the clock slew limit, fed from the drawn trunk [$parent getName]; left as it is"
+    continue
+  }
   set master [$driver_inst getMaster]
   set x [expr {round(($driver_x + $sum_x / [llength $group]) / 2.0)}]
   set y [expr {round(($driver_y + $sum_y / [llength $group]) / 2.0)}]
@@ -377,7 +415,9 @@ proc unrouted_nets {block kind} {
   }
   return $names
 }
-set missing [unrouted_nets $block guides]
+set missing [lmap name [unrouted_nets $block guides] {
+  expr {[dict exists $trunk_nets $name] ? [continue] : $name}
+}]
 if {[llength $missing]} {
   error "fix: [llength $missing] signal nets have no guides, first: [lrange $missing 0 4]"
 }
@@ -386,15 +426,25 @@ if {[llength $missing]} {
 # its first pass on the ECO'd third routed top (2.6 million on the second routed top), so every
 # signal wire is dropped and routed from the guides, which stay those of the ECO stage on the nets
 # that the repair left alone.
-# With drawn trunks, the stage ends here: the clock trunks are drawn on the guides' database and
-# held while the detailed router routes the rest (flow/draw_trunks.tcl, flow/detail_route.tcl).
+# With drawn trunks, the stage ends here: in the first pass the clock trunks are then drawn on the
+# guides' database, and in the second they keep their wires; either way they are held while the
+# detailed router routes the rest (flow/draw_trunks.tcl, flow/detail_route.tcl).
+dict for {name pins} $trunk_nets {
+  set net [$block findNet $name]
+  if {[lsort [lmap iterm [$net getITerms] {$iterm getId}]] ne $pins || [$net getWire] eq "NULL"} {
+    error "fix: the repair changed the drawn trunk $name"
+  }
+}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $trunk_nets [$net getName]]} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 if {$::env(TRUNKS) eq "drawn"} {
-  write_db $build_dir/11_fix_grt.odb
+  if {$held_chains ne ""} {
+    file copy -force $held_chains [file rootname $output].chains
+  }
+  write_db $output
 } else {
   detailed_route -output_drc $report_dir/fix_drc.rpt -verbose 1
   set missing [unrouted_nets $block wire]

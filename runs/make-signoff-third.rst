@@ -96,19 +96,21 @@ Causes
 Experiments on this run's top
 -----------------------------
 
-Both started from the top's routed fix database (``11_fix.odb``) with the committed scripts of that commit beside them, in a scratch build folder.
+Each started from the top's routed fix database (``11_fix.odb``) with the committed scripts of that commit beside them, in a scratch build folder.
 
 - Hold repair at a 30 ps margin on the extracted wires, the changed cells legalized alone, and every signal net routed again around the held trunks, as the bank's ECO stage does: 18 hold buffers (189 cells added or resized), 0 route violations, 1,890 s at 6 threads.
   The final report then read hold +49.3 ps at SS and +23.0 ps at FF, but setup -24.1 ps at SS (TNS -33.2 ps): the route of every signal net moved setup by 25 ps again, so this form was not taken into the flow.
 - The same repair at a 5 ps margin, with only the nets on the changed cells' pins routed again (3 cells, 6 nets) and every other signal wire kept: the detailed router went from 0 violations at 10% of its first pass to 1,412,256 at 40%, as the bank's first ECO form had (811,420 at 80%), and was stopped.
 
-Neither form enters the flow, so the committed flow still builds this run's top.
+Neither form enters the flow.
+
+- Run ``top-fix-held``: the fix stage's own repair run a second time on the routed fix database, with the drawn trunks in place: their nets keep their wires and the cells on them are not touched (298 nets, 1,130 cell pins), and every other signal wire is dropped and routed again around the held trunks, as after the first pass.
+  The repair began from setup +0.7 ps and hold -7.8 ps in its view, worked three setup rounds and both hold repairs (279 cells added or resized, 550 nets), and the route ended with 0 violations (197 s and 1,527 s at 9 threads).
+  The final report then read setup +31.5 ps at SS, hold +29.5 ps at SS and +12.8 ps at FF, and 0 clock trunk segments off M6 and M7; ``core_clk`` reached the top's registers in 479.3 to 547.0 ps at SS, with the registers on port paths -40.4 to +27.3 ps from the mean (sign-off limit 50 ps).
 
 Next
 ----
 
-The repair that precedes the last route has to see the drawn trunks.
-The next form draws the top's trunks in the ECO stage, which routes every net from scratch, between its global and its detailed route; the fix stage then repairs setup and hold on extracted wires that already hold the drawn clock, and its route keeps the trunks held, so that only the data wires change after its repair, which its 35 ps setup margin allows for.
-One edit of the fix stage reaches a trunk net, and that form must allow for it: the stage splits far loads off a leaf clock net over its slew limit, and the split buffer is fed from the net above the leaf buffer, a trunk (on this run one split, fed from ``clknet_0_u_return_network.lane[1].u_lane.u_spine_gate.u_icg_part5_gclk``).
-Either the split moves ahead of the drawing, into the ECO stage, or the nets that it changes are drawn again.
-A clean ``make signoff`` of that form is the next run.
+The third form enters the flow in the commit after this record: the fix stage runs twice, first as before and then, after the trunks are drawn and the rest routed, with the trunks held (stages ``11_fix_held`` and ``11_fix_held_route``).
+A split of a leaf clock net fed from a drawn trunk would change that trunk, so the second pass leaves such a net as it is and says so, and the stage fails if its repair changed a drawn trunk's pins.
+The second pass adds about 30 minutes to ``make signoff``; a clean run of that flow is the next run.

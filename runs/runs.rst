@@ -37,6 +37,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``top-trunks-drawn``        top         routed, fix         +17.2      0.0        +11.0     0         0      458.46 x 352.62 um            top-trunks-drawn
 ``make-signoff-third``      bank        routed, ECO, GDS    +25.1      0.0        +11.3     0         0      85.7 x 137.16 um              make-signoff-third
 ``make-signoff-third``      top         routed, fix, GDS    +0.7       0.0        -2.1      0         0      458.46 x 352.62 um            make-signoff-third
+``top-fix-held``            top         routed, fix         +31.5      0.0        +12.8     0         0      458.46 x 352.62 um            make-signoff-third
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ========================  ==============================================================  ===================

@@ -22,7 +22,7 @@ The last clean `make signoff` (run `make-signoff-third`, commit `1dc864b`, empty
 - the top fails `slack` on three hold endpoints of the register ring's scan paths (-7.8 ps at SS, -2.1 ps at FF) and `record` (setup +0.7 ps against +27.3 ps recorded), and flat timing fails on the same hold path (-10.1 ps); flat skew is 68.7 ps and insertion 479.7 to 548.4 ps.
 
 The top's fix stage repairs timing before its trunks are drawn, and the drawn trunks moved the ring's launch and capture clocks 39 ps apart; a repair after the drawing cost setup on the route that follows it (`runs/make-signoff-third.rst`).
-Drawing the top's trunks ahead of the fix stage's repair is the next change, and `make_signoff_clean` stays pending until a clean run of it passes at both levels.
+The fix stage's repair now runs a second time on the routed top with the drawn trunks in place and kept, and the rest is routed again around them (on that top, run `top-fix-held`: setup +31.5 ps at SS, hold +12.8 ps at FF, 0 trunk segments off layer in the final report); `make_signoff_clean` stays pending until a clean run of that flow passes at both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -85,7 +85,7 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `make bank-place`, `make top-place` | one level through placement |
 | `make bank-final-report`, `make bank-gds` | the bank through routing and its hold ECO to its GDS and final reports |
 | `make signoff` | both levels from a clean checkout to GDS (the top routed beside the bank against its global-route views, then repaired against the finished bank's views in its ECO stage), their final reports, `signoff` at both levels (the bank's beside the top's ECO and fix stages) and every own check |
-| `make top-route`, `make top-eco`, `make top-fix`, `make top-gds` | the top through detailed routing, through its post-route timing repair (repair, then global and detailed routing from scratch), through a last repair whose changed nets alone get new guides, and to its GDS |
+| `make top-route`, `make top-eco`, `make top-fix`, `make top-gds` | the top through detailed routing, through its post-route timing repair (repair, then global and detailed routing from scratch), through a last repair whose changed nets alone get new guides, the clock trunks drawn on M6 and M7 and that repair run again around them, and to its GDS |
 | `make flat-timing` | timing, skew and insertion of the two levels together, after the sign-off runs (both modes at SS and FF, side by side) |
 | `make own-checks` | scan shift through every chain of both levels and the four-state simulation |
 | `make own-check-cases` | the own checks on their bad inputs |
