@@ -107,6 +107,15 @@ Neither form enters the flow.
 - Run ``top-fix-held``: the fix stage's own repair run a second time on the routed fix database, with the drawn trunks in place: their nets keep their wires and the cells on them are not touched (298 nets, 1,130 cell pins), and every other signal wire is dropped and routed again around the held trunks, as after the first pass.
   The repair began from setup +0.7 ps and hold -7.8 ps in its view, worked three setup rounds and both hold repairs (279 cells added or resized, 550 nets), and the route ended with 0 violations (197 s and 1,527 s at 9 threads).
   The final report then read setup +31.5 ps at SS, hold +29.5 ps at SS and +12.8 ps at FF, and 0 clock trunk segments off M6 and M7; ``core_clk`` reached the top's registers in 479.3 to 547.0 ps at SS, with the registers on port paths -40.4 to +27.3 ps from the mean (sign-off limit 50 ps).
+  ``signoff run signoff/pcache.toml --only slack,clocks,routing,parasitics -j 8`` on that top (a scratch root linking it with this run's bank, 1,819 s)::
+
+     PASS  parasitics   3 of 3 items passed, 1266 s
+     PASS  slack        30 of 30 items passed, 1267 s
+     PASS  clocks       16 of 16 items passed, 1618 s
+     PASS  routing      5 of 5 items passed, 1816 s
+     SIGNOFF PARTIAL pcache (not signed off): 4 passed; not run: ...
+
+  with setup +33.2 ps at SS and hold +12.8 ps at FF in its figures.
 
 Next
 ----
