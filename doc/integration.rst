@@ -4,7 +4,7 @@ Integration notes
 worsted-pcache is delivered to the shader engine as one hard macro, ``pcache``, which contains eight placed copies of the hard macro ``pcache_bank`` and 48 ``fakeram_256x64`` SRAMs.
 The functions of its ports are specified in the interface specification, and its organisation in the block specification.
 
-The figures are those of the signed-off top of run ``top-fix-fifth`` (``build/pcache/final.odb``) with the bank of run ``top-cts-second`` (``build/pcache_bank/final.odb``), which is the bank that the committed flow builds and has the figures of run ``make-signoff-first``.
+The figures are those of run ``make-signoff-fourth``, which built both levels from a clean checkout and gives SIGNOFF PASS at both, with the top in ``build/pcache/final.odb`` and the bank in ``build/pcache_bank/final.odb``.
 Figures that the run records do not give were read from these two databases and from the sign-off reports written for them (``build/signoff/pcache`` and ``build/signoff/pcache_bank``), and each names its run.
 
 Outline and placement grid
@@ -12,21 +12,21 @@ Outline and placement grid
 
 The outline is a rectangle with its origin at the south-west corner.
 
-================================  ==========================================  ===============
+================================  ==========================================  ========================
 Item                              Value                                       Run
-================================  ==========================================  ===============
-outline                           458.46 x 352.62 um (1.30 to 1)              ``top-fix-fifth``
-die area                          161,662 um²                                 ``top-fix-fifth``
-standard-cell rows                y 0.27 to 352.35 um, 0.27 um high           ``top-fix-fifth``
+================================  ==========================================  ========================
+outline                           458.46 x 352.62 um (1.30 to 1)              ``make-signoff-fourth``
+die area                          161,662 um²                                 ``make-signoff-fourth``
+standard-cell rows                y 0.27 to 352.35 um, 0.27 um high           ``make-signoff-fourth``
 orientation in the chip           R0 (request and return pins east)
-routing layers used               M2 to M7 for signals, M1 to M9 for supply   ``top-fix-fifth``
-bank outline                      85.7 x 137.16 um (11,755 um²)               ``top-cts-second``
-================================  ==========================================  ===============
+routing layers used               M2 to M7 for signals, M1 to M9 for supply   ``make-signoff-fourth``
+bank outline                      85.7 x 137.16 um (11,755 um²)               ``make-signoff-fourth``
+================================  ==========================================  ========================
 
 The chip reserves every third M7 track over the outline.
 The kit's M7 tracks run north to south at a pitch of 0.064 um from an offset of 0.016 um, so the reserved tracks repeat every 0.192 um (three tracks).
 Counted from the block origin, the reserved track centre lines lie at x = 0.016 + 0.192k um, which is the grid that ``flow/tracks_top.tcl`` obstructs and ``scripts/check_reserved_tracks.tcl`` checks.
-The outline holds 2,388 of them (run ``top-fix-fifth``).
+The outline holds 2,388 of them (run ``make-signoff-fourth``).
 
 The block must therefore be placed with its origin at an x multiple of 0.192 um from the chip origin, so that its reserved tracks fall on those of the chip.
 The signal pins lie on the kit's M4 and M5 track grids counted from the block origin (offset 0.012 um, pitch 0.048 um), so an origin at a y multiple of 0.048 um keeps the east and west pins on the chip's M4 tracks.
@@ -46,7 +46,7 @@ east   M4     72      844      y 1.16 to 351.47      ``req0_*``, ``req1_*``, ``r
 north  M5     138     34       x 380.65 to 457.26    ``prim_req_*``, ``prim_rsp_*``
 =====  =====  ======  =======  ====================  ===================================================================
 
-The counts were read from ``build/pcache/final.odb`` (run ``top-fix-fifth``), 1,340 signal pins in all.
+The counts were read from ``build/pcache/final.odb`` (run ``make-signoff-fourth``), 1,340 signal pins in all.
 The west pins lie within the spine's height, with the clocks, resets and ``scan_en`` at its centre line (y 175.93 to 176.70 um), the ring input and the top-row banks' chains to the north, and the ring output with the other chains to the south.
 On the east edge the request pins of port 0 lie just north of the spine's centre line and those of port 1 just south of it, with the return pins of each port running outward to the corners.
 The north pins lie over the port column.
@@ -67,7 +67,7 @@ M8     VDD  33     1.6    10.752 um   y = 4.244 + 10.752k um
 M8     VSS  32     1.6    10.752 um   y = 9.620 + 10.752k um
 =====  ===  =====  =====  ==========  ==========================================
 
-The straps were read from ``build/pcache/final.odb`` (run ``top-fix-fifth``), and widths are in um.
+The straps were read from ``build/pcache/final.odb`` (run ``make-signoff-fourth``), and widths are in um.
 The chip's grid must land on the M9 straps, either with M9 straps of its own on the same centre lines and widths or with vias from the layer above.
 The database also marks the ends of the M1, M2, M6 and M8 rails and straps at the die edge as supply pin shapes, but these carry no current from the chip and must not be used to feed the block.
 
@@ -79,18 +79,18 @@ Reserved M7 tracks
 
 Over the outline the chip has the reserved M7 tracks for its own nets and the M9 straps for its supply, and every other layer is the block's.
 No block shape on M7, whether a wire, a via enclosure, a pin, a cell shape or a supply stub, covers a reserved track or the spacing that a minimum-width wire on it needs.
-``scripts/check_reserved_tracks.tcl`` counts 0 offenders on the top of run ``top-fix-fifth`` and on the bank, which uses no layer above M6.
+``scripts/check_reserved_tracks.tcl`` counts 0 offenders on both levels of run ``make-signoff-fourth``, and the bank uses no layer above M6.
 
 The block uses the free M7 tracks as follows.
 
-===============================  =============================================================  ===============
+===============================  =============================================================  ========================
 Use                              Where                                                          Run
-===============================  =============================================================  ===============
-supply stubs, 0.032 um wide      over the banks on every fourth free track, in the spine and    ``top-fix-fifth``
+===============================  =============================================================  ========================
+supply stubs, 0.032 um wide      over the banks on every fourth free track, in the spine and    ``make-signoff-fourth``
                                  the port column on every eighth, between V6 and V7 cuts
-clock trunks and signal wires    254 nets (153 of them clock nets), 2,401 um in all, in the     ``top-fix-fifth``
+clock trunks and signal wires    469 nets (299 of them clock nets), 4,201 um in all, in the     ``make-signoff-fourth``
                                  spine and the port column only
-===============================  =============================================================  ===============
+===============================  =============================================================  ========================
 
 Because the block's stubs and wires run on the free tracks beside each reserved track, a chip wire on a reserved track must be of the minimum M7 width (0.032 um) on the default rule.
 M6 below and M8 above belong to the block, so the chip's nets cross the outline on M7 alone and change layer outside it.
@@ -103,20 +103,21 @@ Inside, a buffered trunk on M6 runs east along the spine and an H-tree on M6 and
 Both clocks are single-ended and active on the rising edge, and ``reg_clk`` is asynchronous to ``core_clk``.
 
 The port budgets count from the mean arrival of each clock at the top's own registers (see Port budgets), so the chip balances its clock tree to that mean.
-The registers on port paths lie within 26.0 ps of the mean for ``core_clk`` at SS (1,223 registers, sign-off limit 50 ps) and within 10.1 ps for ``reg_clk`` (122 registers), on the sign-off of run ``top-fix-fifth``.
+In the final report of run ``make-signoff-fourth``, the registers on port paths lie from 40.4 ps before to 27.3 ps after the mean for ``core_clk`` at SS (1,223 registers) and from 6.3 to 14.3 ps after it for ``reg_clk`` (122 registers).
+Sign-off finds the same earliest register, 40.4 ps before the mean, against its limit of 50 ps.
 
 =================================================  =============  =============  =============  =============
 Figure (ps)                                        core_clk, SS   core_clk, FF   reg_clk, SS    reg_clk, FF
 =================================================  =============  =============  =============  =============
-mean arrival at the top's registers                545.2          333.3          346.9          215.3
-earliest sink across the hierarchy                 502.0          308.7          298.8          196.0
-latest sink across the hierarchy                   574.3          374.2          422.5          294.5
-skew across the hierarchy                          72.4           65.5           123.7          98.5
+mean arrival at the top's registers                519.7          312.1          341.5          205.8
+earliest sink across the hierarchy                 479.3          296.9          291.4          184.7
+latest sink across the hierarchy                   547.8          350.4          384.7          258.0
+skew across the hierarchy                          68.5           53.5           93.2           73.2
 =================================================  =============  =============  =============  =============
 
-The mean arrivals are those of the sign-off of run ``top-fix-fifth`` (at TT they are 410.3 and 263.2 ps).
-The other rows are flat timing of run ``top-fix-fifth`` with its bank, over the 51,144 ``core_clk`` sinks (register and SRAM clock pins) and the 1,944 ``reg_clk`` sinks of both levels.
-The latest ``core_clk`` sink is an SRAM clock pin in bank 3.
+The mean arrivals are those of the sign-off of run ``make-signoff-fourth`` (at TT they are 387.6 and 255.0 ps).
+The other rows are flat timing of run ``make-signoff-fourth`` across both levels, over the 51,144 ``core_clk`` sinks (register and SRAM clock pins) and the 1,944 ``reg_clk`` sinks.
+The latest ``core_clk`` sink is an SRAM clock pin in bank 7.
 The limits of the block specification are 595 ps of insertion at SS and 100 ps of skew for ``core_clk``, and ``reg_clk`` has no skew limit.
 
 Port budgets
@@ -144,7 +145,7 @@ Ports                                                        Dir  Budget       C
 ``scan_en``                                                  in   constant     none      scan-enable buffer tree
 ===========================================================  ===  ===========  ========  ============================================================
 
-The worst port paths on the sign-off of run ``top-fix-fifth`` are the input ``req0_prim[1]`` into the skid register (+27.3 ps at SS, the top's worst setup path) and the output ``prim_req_id[5]`` (+55.7 ps at SS).
+The worst port paths on the sign-off of run ``make-signoff-fourth`` are the input ``req0_prim[20]`` into the skid register (+33.2 ps at SS, the top's worst setup path) and the output ``prim_req_id[17]`` (+49.6 ps at SS).
 In functional mode the chain ports keep a token budget of 50 ps so that their registers stay timed, and the reset pins have no hold check because the synchronizer takes any arrival time.
 
 Resets
@@ -172,14 +173,14 @@ Scan is full and uses 81 chains, ``scan_in[80:0]`` and ``scan_out[80:0]`` on the
 Chain 9b + c is chain c of bank b, and chains 72 to 80 are the top's own.
 In every group of nine, the first eight chains shift on ``core_clk`` and the ninth on ``reg_clk``.
 
-=========================  ============  ==========  =======================================  ===============
+=========================  ============  ==========  =======================================  ========================
 Chains                     Clock         Flip-flops  Inverting                                Run
-=========================  ============  ==========  =======================================  ===============
-9b to 9b + 7 (bank b)      ``core_clk``  729 or 730  9b and 9b + 4 (729 flip-flops)           ``top-cts-second``
-9b + 8 (bank b)            ``reg_clk``   209         yes                                      ``top-cts-second``
-72 to 79 (top)             ``core_clk``  540         no                                       ``top-cts-second``
-80 (top)                   ``reg_clk``   218         no                                       ``top-cts-second``
-=========================  ============  ==========  =======================================  ===============
+=========================  ============  ==========  =======================================  ========================
+9b to 9b + 7 (bank b)      ``core_clk``  729 or 730  9b and 9b + 4 (729 flip-flops)           ``make-signoff-fourth``
+9b + 8 (bank b)            ``reg_clk``   209         yes                                      ``make-signoff-fourth``
+72 to 79 (top)             ``core_clk``  540         no                                       ``make-signoff-fourth``
+80 (top)                   ``reg_clk``   218         no                                       ``make-signoff-fourth``
+=========================  ============  ==========  =======================================  ========================
 
 A chain inverts its data when its length is odd, because the kit's scan flop has only an inverting output.
 The only flip-flops outside the chains are those inside the synchronizers.
@@ -187,7 +188,7 @@ The only flip-flops outside the chains are those inside the synchronizers.
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz, with the shift budgets of the table under Port budgets.
 In functional mode ``scan_en`` must be low.
 Both modes hold ``scan_en`` constant, so no path from it is timed, and it must be settled before the first clock edge of the mode that it selects.
-The shift setup slack is +868.8 ps at SS and the shift hold slack +28.5 ps at FF in the final report of run ``top-fix-fifth``, and the scan shift simulation passed through all 81 chains of the top on run ``make-signoff-first``.
+The shift setup slack is +870.9 ps at SS and the shift hold slack +28.5 ps at FF in the final report of run ``make-signoff-fourth``, and on the same run the scan shift simulation passed through all 81 chains of the top and the 9 chains of the bank.
 
 Power and IR drop
 -----------------
@@ -198,11 +199,11 @@ Its activity comes from a simulation without cell delays, so glitch power is lef
 ==================================================  ==========  ===================================
 Item                                                Power (mW)  Run
 ==================================================  ==========  ===================================
-whole block                                         350.46      ``top-fix-fifth``
-top's own cells                                     18.44       ``top-fix-fifth``
-one bank                                            41.50       ``top-cts-second``
-six SRAMs of one bank, as counted in it             35.01       ``top-cts-second``
-leakage of the top's own cells                      0.05        ``top-fix-fifth``
+whole block                                         350.79      ``make-signoff-fourth``
+top's own cells                                     18.48       ``make-signoff-fourth``
+one bank                                            41.54       ``make-signoff-fourth``
+six SRAMs of one bank, as counted in it             35.01       ``make-signoff-fourth``
+leakage of the top's own cells                      0.05        ``make-signoff-fourth``
 ==================================================  ==========  ===================================
 
 Each SRAM counts with the 3 mW that the block specification gives for it at full load, added to the 2.83 mW that its Liberty view gives on the workload, so the SRAMs load the analysis with 5.83 mW each.
@@ -212,12 +213,12 @@ The block specification shares it as 0.8% for the bank and 1.2% for the top.
 Sign-off computes each level at TT (0.7 V) with ideal supplies at that level's own pins. The top is computed from its M9 straps down to the banks' pins, and the bank from its M6 pins down to its cells.
 
 =====  ===========  ======================  ======================  ==========================
-Rail   Bank, 0.8%   Top, 1.2%               Both levels, 2%         Runs
+Rail   Bank, 0.8%   Top, 1.2%               Both levels, 2%         Run
 =====  ===========  ======================  ======================  ==========================
-VDD    0.546%       0.649% (4.54 mV)        1.195%                  ``top-cts-second``,
-       (3.82 mV)                                                    ``top-fix-fifth``
-VSS    0.516%       0.622% (4.35 mV)        1.138%                  ``top-cts-second``,
-       (3.61 mV)                                                    ``top-fix-fifth``
+VDD    0.547%       0.649% (4.54 mV)        1.196%                  ``make-signoff-fourth``
+       (3.83 mV)
+VSS    0.517%       0.623% (4.36 mV)        1.140%                  ``make-signoff-fourth``
+       (3.62 mV)
 =====  ===========  ======================  ======================  ==========================
 
 The worst top-level drop lies over bank 1 for VDD and over bank 5 for VSS, and the bank's worst point is at an SRAM clock buffer.
@@ -227,7 +228,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final databases of both levels as they stand, and runs no flow stage.
-The views listed were built from the top of run ``top-fix-fifth`` and the bank of run ``top-cts-second`` in 439 s with two sessions at a time (``make -j2 views``), about 150 s of it in each corner of the top's models.
+The views listed were built from both levels of run ``make-signoff-fourth`` in its clone for release 1.0, in 590 s with two sessions at a time (``make -j2 views``), about 210 s of it in each corner of the top's models.
 
 =========================================================================  ======================================================
 View                                                                       Contents
@@ -251,13 +252,13 @@ The GDS holds no layout for ``fakeram_256x64``, because the kit has none, so the
 The kit has one set of extraction rules, so one SPEF serves every corner.
 The written constraints name the reference registers of the port budgets, so they need the block's netlist.
 
-The top's abstract leaves every reserved M7 track free from the south edge to the north edge (``make abstract-tracks``: 2,388 reserved tracks, 0 offenders).
+The top's abstract leaves every reserved M7 track free from the south edge to the north edge (``make abstract-tracks`` on the abstract of run ``make-signoff-fourth``: 2,388 reserved tracks, 0 offenders).
 The top's models come in pairs, and the chip reads each corner's pair as the two sides of one analysis (``read_liberty -max pcache_SS.lib`` and ``read_liberty -min pcache_SS_early.lib``).
 The check arcs carry the block's 5% derates, because the chip derates the model's clock to output arcs with its own derates but never the margins of a check.
 The clock to output tables are measured at the port with 0 to 160 fF of load, so they include the wire between the port buffer and the pin, and they carry no derate.
 ``make model-timing`` finds every port within 20 ps of the routed top at SS and FF.
-Against the routed top, the models read input setup up to 14.1 ps pessimistic and input hold up to 15.6 ps optimistic at SS, both on ``prim_req_ready``, because the input's driving cell is counted into its check arcs and again by the chip.
-Output setup reads up to 5.8 ps optimistic and output hold up to 3.9 ps pessimistic at SS, most likely because the models' clock tree is timed from an ideal edge at the clock pin, while the routed top's first clock buffers see the slew of the port-budget buffer.
+Against the routed top of run ``make-signoff-fourth``, the models read input setup up to 14.1 ps pessimistic and input hold up to 15.5 ps optimistic at SS, both on ``prim_req_ready``, because the input's driving cell is counted into its check arcs and again by the chip.
+Output setup reads up to 5.1 ps optimistic and output hold up to 4.2 ps pessimistic at SS, most likely because the models' clock tree is timed from an ideal edge at the clock pin, while the routed top's first clock buffers see the slew of the port-budget buffer.
 
 Estimates and open items
 ------------------------
@@ -267,15 +268,5 @@ Every timing figure through the SRAMs, among them the latest ``core_clk`` sink a
 
 The sign-off DRC deck ran on a sample of windows (332 of the top's 1,656 and 36 of the bank's 126), and the kit has no LVS deck, so LVS traced the layout's metal and vias to the cells' pins and extracted no devices.
 
-This item stands open in the pending list, with its figures:
-
-=============================  ============================================================================================
-Item                           State
-=============================  ============================================================================================
-``make_signoff_clean``         ``make-signoff-third`` built both levels from a clean checkout in 3 h 27 min with the clock
-                               trunks drawn on their layers (0 segments off layer at both levels); its bank gives SIGNOFF
-                               PASS and every own check passed, but its top misses hold by 7.8 ps at SS on three register
-                               ring scan paths, because the trunks are drawn after the top's last timing repair
-=============================  ============================================================================================
-
-The layout that these notes describe, and that gives SIGNOFF PASS at both levels, is that of runs ``top-cts-second`` (bank) and ``top-fix-fifth`` (top), whose top has 876 clock trunk segments off M6 and M7; no single ``make signoff`` from a clean checkout has yet ended in SIGNOFF PASS at both levels.
+The pending list is empty.
+Run ``make-signoff-fourth`` built both levels from a clean checkout in 3 h 12 min and gave SIGNOFF PASS at both levels with every own check passing, and these notes describe its layout.

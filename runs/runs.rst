@@ -38,6 +38,8 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``make-signoff-third``      bank        routed, ECO, GDS    +25.1      0.0        +11.3     0         0      85.7 x 137.16 um              make-signoff-third
 ``make-signoff-third``      top         routed, fix, GDS    +0.7       0.0        -2.1      0         0      458.46 x 352.62 um            make-signoff-third
 ``top-fix-held``            top         routed, fix         +31.5      0.0        +12.8     0         0      458.46 x 352.62 um            make-signoff-third
+``make-signoff-fourth``     bank        routed, ECO, GDS    +25.1      0.0        +11.3     0         0      85.7 x 137.16 um              make-signoff-fourth
+``make-signoff-fourth``     top         routed, fix, GDS    +31.5      0.0        +12.8     0         0      458.46 x 352.62 um            make-signoff-fourth
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ========================  ==============================================================  ===================
@@ -71,4 +73,6 @@ Sign-off run              Verdict                                               
 ``make-signoff-third``    bank: PASS, 29 checks, and PASS with ``--release``; top:        make-signoff-third
                           FAIL: slack (hold -7.8 ps at SS, 3 endpoints) and record
                           (setup +0.7 ps, hold), 28 passed
+``make-signoff-fourth``   bank: PASS, 29 checks, and PASS with ``--release``; top:        make-signoff-fourth
+                          PASS, 30 checks; every own check passed
 ========================  ==============================================================  ===================

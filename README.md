@@ -4,53 +4,43 @@ worsted-pcache is the pixel-launch parameter cache of one GPU shader engine.
 It takes two attribute requests per cycle from the wave launcher, keeps locked primitives in eight hardened banks of six 256x64 SRAMs each, fetches missing primitives over the primitive ring, and returns two 384-bit attribute lines per cycle to the interpolators.
 It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top level `pcache` around eight copies of the bank `pcache_bank`.
 
-<img src="runs/images/bank-routed-third.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-fix-fifth.png" width="400" alt="routed top">
+<img src="runs/images/bank-routed-signoff-fourth.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-signoff-fourth.png" width="400" alt="routed top">
 
-The pictures show the routed bank of run `bank-route-third` (two columns of three SRAMs, the logic channel between them, the port edge at the bottom) and the routed top of run `top-fix-fifth` (eight banks in two rows, the spine between them, the port column on the east edge).
+The pictures show the routed bank and the routed top of run `make-signoff-fourth`: two columns of three SRAMs in the bank with the logic channel between them and the port edge at the bottom, and eight banks in two rows at the top with the spine between them and the port column on the east edge.
 
 ## Targets and results
 
-The layout that gives SIGNOFF PASS at both levels is the bank of the clean builds of runs `make-signoff-first` and `top-cts-second` (equal figures) with the top of run `top-fix-fifth` (29 checks, setup +27.3 ps at SS and hold +18.8 ps at FF through the bank's views; flat across the hierarchy setup +29.9 ps, hold +6.3 ps, skew 72.4 ps, insertion 574.3 ps).
-That top's clock trunks were left to the detailed router, and 876 of its segments lie off M6 and M7.
-
-The flow now draws the clock trunks by script on their layers at both levels and holds them while the rest is routed.
-The last clean `make signoff` (run `make-signoff-third`, commit `1dc864b`, empty build folder, 3 h 27 min) built both levels with it from RTL to GDS:
-
-- 0 clock trunk segments off their layers at both levels (240 trunk nets in the bank, 609 at the top);
-- its bank, whose trunks are drawn and whose hold is repaired after its route, gives SIGNOFF PASS (29 checks, also with `--release`: setup +24.7 ps at SS, hold +11.3 ps at FF);
-- every own check passed (scan shift through all chains, the four-state check after reset, padding, reserved tracks and trunk layers at zero, bank utilization, channel widths, SLVT share);
-- the top fails `slack` on three hold endpoints of the register ring's scan paths (-7.8 ps at SS, -2.1 ps at FF) and `record` (setup +0.7 ps against +27.3 ps recorded), and flat timing fails on the same hold path (-10.1 ps); flat skew is 68.7 ps and insertion 479.7 to 548.4 ps.
-
-The top's fix stage repairs timing before its trunks are drawn, and the drawn trunks moved the ring's launch and capture clocks 39 ps apart; a repair after the drawing cost setup on the route that follows it (`runs/make-signoff-third.rst`).
-The fix stage's repair now runs a second time on the routed top with the drawn trunks in place and kept, and the rest is routed again around them (on that top, run `top-fix-held`: setup +31.5 ps at SS, hold +12.8 ps at FF, 0 trunk segments off layer in the final report); `make_signoff_clean` stays pending until a clean run of that flow passes at both levels.
+One `make signoff` from a clean clone of commit `66d92ca`, with an empty build folder, built both levels from RTL to GDS in 3 h 12 min (run `make-signoff-fourth`, `runs/make-signoff-fourth.rst`).
+Both levels give SIGNOFF PASS (bank 29 checks, top 30), the bank also with `--release`, and every own check passed: flat timing in both modes at SS and FF, skew and insertion, scan shift through all 9 + 81 chains, the four-state check after reset, padding, reserved tracks and clock trunk layers at zero at both levels, bank utilization, channel widths and SLVT share.
+Every figure below is from that run unless its row names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency, uncontended | at most 9 cycles | 8 cycles | bench `+test=latency` |
-| Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | bench `+test=workload` |
-| Bank setup slack, routed | 0 ps | +26.5 ps func SS, +876.9 ps shift SS (sign-off) | `bank-route-third` |
-| Bank hold slack, routed | 0 ps | +0.9 ps at FF, +14.1 ps at SS (sign-off) | `bank-route-third` |
-| Top setup slack, routed | 0 ps | +27.3 ps func SS through the bank's views (sign-off; final report +28.0 ps), +29.9 ps flat across the hierarchy; shift +868.8 ps | `top-fix-fifth` with its bank |
-| Top hold slack, routed | 0 ps | +18.8 ps at FF through the bank's views (sign-off), +6.3 ps at FF flat (inside bank 5, to an SRAM) | `top-fix-fifth` with its bank |
-| Bank utilization at RTL freeze | 52% | 52.7% placed (59.0% routed) at the earlier outline, moved to 52.0% at the freeze; 57.9% routed at the frozen outline | `bank-route-second`, `bank-route-third` |
-| Channels between banks | at most 12 um | 11.96 um (11.836 um at the frozen outline) | `top-route-second` |
-| SLVT share | at most 28% | 5.9% bank, 0.6% top | `bank-route-third`, `top-fix-fifth` |
-| Core clock skew across the hierarchy | at most 100 ps | 72.4 ps at SS, 65.5 ps at FF, flat | `top-fix-fifth` with its bank |
-| Core clock insertion across the hierarchy | at most 595 ps at SS | 574.3 ps flat (latest sink, an SRAM clock pin in bank 3) | `top-fix-fifth` with its bank |
-| Static IR drop | 0.8% bank, 1.2% top | 0.547% bank; 0.649% top (VDD, 4.54 mV, worst inside bank 1) | `bank-route-third`, `top-fix-fifth` |
-| Padding violations | 0 | 0 bank, 0 top | `bank-route-third`, `top-fix-fifth` |
-| Reserved M7 track offenders | 0 | 0 bank, 0 top | `bank-route-third`, `top-fix-fifth` |
-| Clock trunk segments off their layers | 0 | 0 bank, 0 top (clean build, trunks drawn); 876 on the signed-off top of `top-fix-fifth`, whose trunks the router drew | `make-signoff-third` |
-| Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test` |
-| Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `bank-route-third` |
-| Line and branch coverage | 90% | 100%, 100% | `make test` |
-| Bank count and size | 8 banks; about 22,000 cells a bank, 13,000 at the top and 190,000 placed in all (estimates) | 8 banks: 23,622 cells a bank and 17,646 at the top synthesized, 206,066 placed in all (seven banks would give 182,996); kept at eight because the requirements fix 48 SRAMs, eight partitions in two rows of four and an eight-way hash | `make-signoff-first`, `top-fix-fifth`, `bank-place-85x137` with `top-place-first` |
-| Sign-off | SIGNOFF PASS at both levels | bank PASS (28 checks on its clean build, 27 when run again on it later), top PASS (29 checks) | `top-cts-second` (bank), `top-fix-fifth` (top) |
-| One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | 3 h 27 min; bank PASS (29 checks), own checks pass, top FAIL (hold -7.8 ps at SS on 3 endpoints, record) | `make-signoff-third` (`1dc864b`) |
+| Hit latency, uncontended | at most 9 cycles | 8 cycles | sign-off bench of `make-signoff-fourth` (`+test=latency`) |
+| Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | sign-off bench of `make-signoff-fourth` (`+test=workload`) |
+| Bank setup slack, routed | 0 ps | +24.7 ps func SS (sign-off; final report +25.1 ps), +877.7 ps shift SS | `make-signoff-fourth` |
+| Bank hold slack, routed | 0 ps | +11.3 ps at FF, +27.8 ps at SS (sign-off) | `make-signoff-fourth` |
+| Top setup slack, routed | 0 ps | +33.2 ps func SS through the bank's views (sign-off; final report +31.5 ps), +28.4 ps flat across the hierarchy; shift +852.8 ps (sign-off) | `make-signoff-fourth` |
+| Top hold slack, routed | 0 ps | +12.8 ps at FF, +29.5 ps at SS through the bank's views (sign-off); +11.3 ps at FF and +29.5 ps at SS flat | `make-signoff-fourth` |
+| Bank utilization at RTL freeze | 52% | 52.0% placed at the freeze (from `bank-route-second`'s cell area); 59.8% routed | `bank-route-second`, `make-signoff-fourth` |
+| Channels between banks | at most 12 um | 11.84 um, 0 channels over the limit | `make-signoff-fourth` |
+| SLVT share | at most 28% | 5.7% bank, 0.6% top | `make-signoff-fourth` |
+| Core clock skew across the hierarchy | at most 100 ps | 68.5 ps at SS, 53.5 ps at FF, flat over 51,144 sinks | `make-signoff-fourth` |
+| Core clock insertion across the hierarchy | at most 595 ps at SS | 547.8 ps flat (latest sink, an SRAM clock pin in bank 7) | `make-signoff-fourth` |
+| Static IR drop | 0.8% bank, 1.2% top | 0.547% bank (3.83 mV); 0.649% top (VDD, 4.54 mV) | `make-signoff-fourth` |
+| Padding violations | 0 | 0 bank, 0 top | `make-signoff-fourth` |
+| Reserved M7 track offenders | 0 | 0 bank, 0 top | `make-signoff-fourth` |
+| Clock trunk segments off their layers | 0 | 0 bank (240 trunk nets on M5 and M6), 0 top (on M6 and M7) | `make-signoff-fourth` |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off of `make-signoff-fourth` |
+| Mutants caught, bank draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off of `make-signoff-fourth` |
+| Line and branch coverage | 90% | 100%, 100% | sign-off of `make-signoff-fourth` |
+| Bank count and size | 8 banks; about 22,000 cells a bank, 13,000 at the top and 190,000 placed in all (estimates) | 8 banks: 23,622 cells a bank and 17,646 at the top synthesized (`make-signoff-fourth`), 206,066 placed in all (seven banks would give 182,996); kept at eight because the requirements fix 48 SRAMs, eight partitions in two rows of four and an eight-way hash | `make-signoff-fourth`; placed count from `make-signoff-first`, `top-fix-fifth` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS (29 checks, also with `--release`), top PASS (30 checks) | `make-signoff-fourth` |
+| One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | 3 h 12 min (11,495 s), both levels PASS, every own check passed | `make-signoff-fourth` (`66d92ca`) |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
-Open items stand in `signoff/pending` with their figures.
+Open items would stand in `signoff/pending` with their figures; it is empty.
 
 The sign-off command does not time the two levels together, so `make flat-timing` links both final netlists with each level's extracted parasitics and measures slack, skew and insertion over every register and SRAM clock pin.
 It, the scan shift through every chain, the four-state simulation after reset and the three manufacturability reports are the project's own checks, each seen to fail on a bad input (`make own-check-cases`, `make check-reports`, `make flat-timing-case`).
