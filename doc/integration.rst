@@ -228,7 +228,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final databases of both levels as they stand, and runs no flow stage.
-The views listed were built from both levels of run ``make-signoff-fourth`` in its clone for release 1.0, in 590 s with two sessions at a time (``make -j2 views``), about 210 s of it in each corner of the top's models.
+The views listed were built in run ``release-1.0`` from both levels of run ``make-signoff-fourth``, in the same clone, in 590 s with two sessions at a time (``make -j2 views``), about 210 s of it in each corner of the top's models.
 
 =========================================================================  ======================================================
 View                                                                       Contents

@@ -310,7 +310,7 @@ A port column 78.04 um wide runs the full height of the east edge, with the requ
 The vertical channels between bank columns are 11.836 um wide and hold no logic.
 Over the banks the top has only M7, which runs north to south, so all east-west top routing stays in the spine and the port column.
 
-The regions are those that ``flow/floorplan_top.tcl`` places from the settings in ``flow/Makefile.top``, as the floorplan report of run ``top-cts-second`` gives them (the signed-off top of run ``top-fix-fifth`` keeps that floorplan).
+The regions are those that ``flow/floorplan_top.tcl`` places from the settings in ``flow/Makefile.top``, as the floorplan report of run ``top-cts-second`` gives them (the released top of run ``make-signoff-fourth`` keeps that floorplan, and its channel report gives the same spine and channel edges).
 The origin is at the south-west corner, c is the bank column (0 to 3), and the sizes are derived under Bank and block outline.
 
 =================================  =====================================  ==================

@@ -75,4 +75,6 @@ Sign-off run              Verdict                                               
                           (setup +0.7 ps, hold), 28 passed
 ``make-signoff-fourth``   bank: PASS, 29 checks, and PASS with ``--release``; top:        make-signoff-fourth
                           PASS, 30 checks; every own check passed
+``release-1.0``           bank: PASS with ``--release``, 29 checks; top: PASS with        release-1.0
+                          ``--release``, 30 checks (the layout of make-signoff-fourth)
 ========================  ==============================================================  ===================

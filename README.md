@@ -40,10 +40,17 @@ Every figure below is from that run unless its row names another.
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
-Open items would stand in `signoff/pending` with their figures; it is empty.
+No item is open, and `signoff/pending` is empty.
+What rests on estimates is listed in the integration notes (Estimates and open items): the SRAM's typical-only view and empty layout, the sampled DRC windows and the kit's missing LVS deck.
 
 The sign-off command does not time the two levels together, so `make flat-timing` links both final netlists with each level's extracted parasitics and measures slack, skew and insertion over every register and SRAM clock pin.
 It, the scan shift through every chain, the four-state simulation after reset and the three manufacturability reports are the project's own checks, each seen to fail on a bad input (`make own-check-cases`, `make check-reports`, `make flat-timing-case`).
+
+## Release 1.0
+
+Release 1.0 is commit `66d92ca`, tagged `v1.0`, and its layout is that of run `make-signoff-fourth`.
+From one clean clone of that commit, `make signoff`, `make views`, `make model-timing` and `make abstract-tracks` passed, and `signoff run --release` gave SIGNOFF PASS at both levels (`runs/release-1.0.rst`).
+The hand-off set is built by `make views` into `build/views/`, and the integration notes (`doc/integration.rst`) list each file and describe the block for the chip team.
 
 ## RTL freeze
 
