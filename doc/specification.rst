@@ -212,6 +212,7 @@ Miss arbiter and fill broadcast
 The miss arbiter sits at the east end of the spine and serves the banks' fill requests in round-robin order.
 ``fill_req_ready`` comes from the arbiter's registers and never from the same cycle's ``fill_req_valid``.
 A bank granted in one cycle is skipped in the next, because its next request is not visible yet.
+A grant that meets a full skid register is held until its request is taken, so the order moves only with the fetches that are sent.
 ``prim_req_ready`` reaches only the enables of the output register and the valid flop of a skid register beside it, because it arrives late from the ring.
 An accepted request is passed to the ``prim_req_*`` register at the north pins, with the tag {bank, entry}.
 Answers are registered at the north pins, moved to a broadcast register at the east end of the spine, and sent west to every bank with a one-hot ``fill_rsp_valid`` decoded from the tag's bank bits.

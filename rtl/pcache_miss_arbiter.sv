@@ -14,6 +14,8 @@ module pcache_miss_arbiter (
 
   logic [7:0]  grant;
   logic [7:0]  last;
+  logic [7:0]  previous;
+  logic        hold;
   logic [7:0]  candidate;
   logic [7:0]  above;
   logic [7:0]  pick;
@@ -32,18 +34,23 @@ module pcache_miss_arbiter (
 
   // round robin over the banks, granted one cycle ahead. a bank granted now
   // is skipped because its next request is not yet visible.
+  assign previous = |grant ? grant : last;
   assign candidate = fill_valid & ~grant;
-  assign above = candidate & ~(last | (last - 8'd1));
+  assign above = candidate & ~(previous | (previous - 8'd1));
   assign pick = |above ? lowest(above) : lowest(candidate);
+
+  // a grant that meets a full skid is kept until it is taken, so the
+  // rotation moves only with the fetches that are sent
+  assign hold = |(grant & fill_valid) & skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= '0;
       last <= 8'h80;
     end else begin
-      grant <= pick;
-      if (|pick) begin
-        last <= pick;
+      grant <= hold ? grant : pick;
+      if (|grant) begin
+        last <= grant;
       end
     end
   end
