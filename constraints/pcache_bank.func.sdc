@@ -31,7 +31,7 @@ set_input_delay {*}$outside -min 0 $request_inputs
 
 # outputs leave flops at the port edge, so the top gets most of the cycle for its
 # merge, grant and credit logic across the spine
-set return_outputs [get_ports {ret_valid ret_wave* ret_prim* ret_slot* ret_lock ret_release ret_error ret_data*}]
+set return_outputs [get_ports {ret_valid ret_more ret_wave* ret_prim* ret_slot* ret_lock ret_release ret_error ret_data*}]
 set_output_delay {*}$outside -max 700 [concat [get_ports req_credit] $return_outputs]
 set_output_delay {*}$outside -min 0 [concat [get_ports req_credit] $return_outputs]
 set_input_delay {*}$outside -max 600 [get_ports ret_pop]

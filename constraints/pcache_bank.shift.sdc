@@ -26,7 +26,7 @@ set request_inputs [get_ports {req_valid req_wave* req_prim* req_set* req_slot* 
 set_input_delay {*}$outside -max 600 $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
 
-set return_outputs [get_ports {ret_valid ret_wave* ret_prim* ret_slot* ret_lock ret_release ret_error ret_data*}]
+set return_outputs [get_ports {ret_valid ret_more ret_wave* ret_prim* ret_slot* ret_lock ret_release ret_error ret_data*}]
 set_input_delay {*}$outside -max 550 [get_ports ret_pop]
 set_input_delay {*}$outside -min 0 [get_ports ret_pop]
 set_output_delay {*}$outside -max 550 [concat [get_ports req_credit] $return_outputs]

@@ -201,9 +201,10 @@ Every bank's line is taken in the first cycle that it appears on ``ret_*``.
 Lines from columns 0 and 1 go into the lane register after column 1.
 Lines from columns 2 and 3 go into a holding register of their own in that cycle and join the lane one cycle later, at the merge after column 3, so every bank has the same latency and every return-queue place is freed as early.
 Grants are flops set one cycle ahead.
-A hit's line is predicted from the distributor's record of the requests that it sent, so the grant is ready in the cycle that the line appears.
+Each bank raises ``ret_more`` from a flop when a line stands behind its head or enters its queue in the next cycle.
+A bank has a line in the next cycle if its head line is not taken in this cycle or ``ret_more`` is high, and only such a bank is granted, so the grant is ready in the cycle that a line appears.
 Each lane has an owner that rotates over the eight banks one bank a cycle, lane 1 four banks ahead of lane 0, so each bank owns a slot every four cycles.
-The next grant of a lane goes to its owner if the owner has a line waiting, then to the expected line, then to any waiting line.
+The next grant of a lane goes to its owner if the owner has a line then, and otherwise to another bank with a line (the lowest-numbered on lane 0, the highest on lane 1).
 A bank is granted at most one lane a cycle, and ``ret_pop`` is its grant gated with its ``ret_valid``.
 
 Miss arbiter and fill broadcast
@@ -290,6 +291,7 @@ Port                                                                            
 ``req_lock``, ``req_release``                                                                         in       1 each                  600 ps               request flags
 ``req_credit``                                                                                        out      1                       700 ps               registered pulse, one input-buffer place has been freed
 ``ret_valid``                                                                                         out      1                       700 ps               the return queue has a head line, from a flop
+``ret_more``                                                                                          out      1                       700 ps               a line follows the head or enters the queue in the next cycle, from a flop
 ``ret_wave``, ``ret_prim``, ``ret_slot``, ``ret_lock``, ``ret_release``, ``ret_error``, ``ret_data``  out      6, 24, 3, 1, 1, 1, 384  700 ps               the head line, from flops
 ``ret_pop``                                                                                           in       1                       600 ps               the top takes the head line in this cycle
 ``fill_req_valid``, ``fill_req_id``, ``fill_req_entry``                                               out      1, 24, 5                700 ps               fill request for one entry, held until taken

@@ -19,7 +19,7 @@ set west {
   scan_in*
   fill_req_ready fill_req_valid fill_req_entry* fill_req_id*
   ret_data[0-191]
-  ret_valid ret_lock ret_release ret_error ret_wave* ret_prim* ret_slot* ret_pop
+  ret_valid ret_more ret_lock ret_release ret_error ret_wave* ret_prim* ret_slot* ret_pop
 }
 set middle {
   core_rst_sync_n core_clk scan_en

@@ -94,6 +94,7 @@ module pcache #(
   logic [NUM_BANKS-1:0]       bank_req_credit;
 
   logic [NUM_BANKS-1:0]                 bank_ret_valid;
+  logic [NUM_BANKS-1:0]                 bank_ret_more;
   logic [NUM_BANKS-1:0][LINE_WIDTH-1:0] bank_ret_line;
   logic [NUM_BANKS-1:0]                 bank_ret_pop;
   logic [1:0]                           port_valid;
@@ -216,9 +217,8 @@ module pcache #(
     .rst_n(core_rst_local_n),
     .rst_early_n(core_rst_stage1_n),
     .scan_en(scan_en),
-    .sent_valid(head_pop),
-    .sent_bank(head_bank),
     .bank_valid(bank_ret_valid),
+    .bank_more(bank_ret_more),
     .bank_line(bank_ret_line),
     .bank_pop(bank_ret_pop),
     .port_valid(port_valid),
@@ -285,6 +285,7 @@ module pcache #(
       .req_release(bank_req_release[b]),
       .req_credit(bank_req_credit[b]),
       .ret_valid(bank_ret_valid[b]),
+      .ret_more(bank_ret_more[b]),
       .ret_wave(bank_ret_line[b][389:384]),
       .ret_prim(bank_ret_line[b][413:390]),
       .ret_slot(bank_ret_line[b][416:414]),

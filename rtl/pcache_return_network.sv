@@ -5,26 +5,20 @@ module pcache_return_network #(
   input  logic                  rst_n,
   input  logic                  rst_early_n,
   input  logic                  scan_en,
-  input  logic [1:0]            sent_valid,
-  input  logic [1:0][7:0]       sent_bank,
   input  logic [7:0]            bank_valid,
+  input  logic [7:0]            bank_more,
   input  logic [7:0][WIDTH-1:0] bank_line,
   output logic [7:0]            bank_pop,
   output logic [1:0]            port_valid,
   output logic [1:0][WIDTH-1:0] port_line
 );
 
-  logic [1:0][2:0]      record_valid;
-  logic [1:0][2:0][2:0] record_bank;
-  logic [1:0][2:0]      sent_index;
-  logic [1:0][7:0]      expected;
   logic [7:0]           owner;
   logic [1:0][7:0]      lane_owner;
   logic [1:0][7:0]      grant;
   logic [1:0][7:0]      grant_next;
-  logic [7:0]           waiting;
+  logic [7:0]           ready;
   logic [1:0][7:0]      token;
-  logic [1:0][7:0]      keep;
   logic [1:0]           open;
   logic [7:0]           spare;
   logic [1:0][7:0]      free;
@@ -46,28 +40,6 @@ module pcache_return_network #(
     return reversed;
   endfunction
 
-  // request record
-  // a hit sent on port k in cycle d reaches the head of its bank in cycle
-  // d + 4. the grant for that cycle is given to the bank on lane k in
-  // advance, and the line is taken in the cycle that it appears.
-  for (genvar k = 0; k < 2; k++) begin : record
-    assign sent_index[k] = {|(sent_bank[k] & 8'hf0), |(sent_bank[k] & 8'hcc), |(sent_bank[k] & 8'haa)};
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        record_valid[k] <= '0;
-      end else begin
-        record_valid[k] <= {record_valid[k][1:0], sent_valid[k]};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      record_bank[k] <= {record_bank[k][1:0], sent_index[k]};
-    end
-
-    assign expected[k] = (8'b1 << record_bank[k][2]) & {8{record_valid[k][2]}};
-  end
-
   // slot owners
   // lane 0 is owned by one bank a cycle in turn, lane 1 by the bank four on,
   // so a waiting line is granted within four cycles however full the lanes are
@@ -82,24 +54,23 @@ module pcache_return_network #(
   assign lane_owner[0] = owner;
   assign lane_owner[1] = {owner[3:0], owner[7:4]};
 
-  // head lines
+  // head lines. a bank's head is full in the next cycle if its line is not
+  // taken now or another line follows it, and only such banks are granted.
   assign bank_pop = (grant[0] | grant[1]) & bank_valid;
-  assign waiting = bank_valid & ~bank_pop;
+  assign ready = (bank_valid & ~bank_pop) | bank_more;
 
-  // grants for the next cycle: owner, then expected line, then any waiting line
-  assign token[0] = lane_owner[0] & waiting;
-  assign token[1] = lane_owner[1] & waiting;
-  assign keep[0] = expected[0] & {8{~|token[0]}} & ~token[1];
-  assign keep[1] = expected[1] & {8{~|token[1]}} & ~token[0];
-  assign open[0] = ~|token[0] & ~|keep[0];
-  assign open[1] = ~|token[1] & ~|keep[1];
+  // grants for the next cycle: owner, then any bank with a line
+  assign token[0] = lane_owner[0] & ready;
+  assign token[1] = lane_owner[1] & ready;
+  assign open[0] = ~|token[0];
+  assign open[1] = ~|token[1];
 
-  assign spare = waiting & ~(token[0] | token[1] | keep[0] | keep[1]);
+  assign spare = ready & ~(token[0] | token[1]);
   assign free[0] = lowest(spare) & {8{open[0]}};
   assign free[1] = highest(spare) & ~free[0] & {8{open[1]}};
 
   for (genvar k = 0; k < 2; k++) begin : lane
-    assign grant_next[k] = token[k] | keep[k] | free[k];
+    assign grant_next[k] = token[k] | free[k];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

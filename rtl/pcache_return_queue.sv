@@ -9,6 +9,7 @@ module pcache_return_queue (
   input  logic [34:0]  access_request,
   input  logic [383:0] read_data,
   output logic         ret_valid,
+  output logic         ret_more,
   output logic [5:0]   ret_wave,
   output logic [23:0]  ret_prim,
   output logic [2:0]   ret_slot,
@@ -96,6 +97,16 @@ module pcache_return_queue (
       place_valid <= '0;
     end else begin
       place_valid <= kept | place_load;
+    end
+  end
+
+  // a line stands behind the head or enters in the next cycle, so the top can
+  // grant the next cycle before that line shows on ret_valid
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_more <= 1'b0;
+    end else begin
+      ret_more <= kept[1] | place_load[1] | access_valid;
     end
   end
 
