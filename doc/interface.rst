@@ -247,6 +247,8 @@ Otherwise the block takes a beat in every cycle, so the ring never waits on the 
 ``core_rst_n`` must also reset the shader engine's primitive ring.
 That reset discards every answer that the ring owes the block, so no beat from before a core reset arrives after it.
 A beat whose tag names an entry that is not waiting for a fill is dropped, counted in the bank's ``DROP_COUNT``, and causes no return.
+An entry waits for a fill from the cycle in which its request leaves its bank, which can be before it shows on ``prim_req_*``, until its last beat.
+A beat with the tag of such an entry that is not part of its answer is forbidden.
 
 The tag is ``{bank[2:0], entry[4:0]}``.
 Its value is otherwise of no concern to the ring.
@@ -265,7 +267,7 @@ Where the order between two requests is free, either result is correct.
    * - Case
      - Outcome
    * - both ports, one bank, one cycle
-     - both requests are processed, one after the other. When both ports want one bank, the port that lost the last such conflict goes first. The order of their returns is free.
+     - both requests are processed, one after the other. When both ports want one bank, the port that lost the last such conflict goes first. Port 0 wins the first conflict after a core reset, and the last conflict is counted over all banks. The order of their returns is free.
    * - back-to-back requests to one set
      - the second request sees every state change made by the first (for example the count raised by a lock).
    * - lock and release of one primitive by different waves
@@ -285,7 +287,7 @@ Where the order between two requests is free, either result is correct.
    * - fill of a primitive against reads of others
      - reads of held primitives go ahead, delayed by at most one cycle per fill write.
    * - waiting request against a new request
-     - a request that has waited and can now proceed goes before every new request that reaches its bank two or more cycles after the operation that let it proceed. At most two new requests go between.
+     - a request that has waited and can now proceed goes before every new request that reaches its bank two or more cycles after the operation that let it proceed. At most two new requests go between. On an otherwise idle bank a request reaches its bank one cycle after its transfer, and the operation that lets a waiting request proceed is two cycles after the transfer of a release, or four cycles after the last beat of a fill.
    * - invalidate during traffic
      - the invalidate removes every held primitive with count zero and no waiting request, and leaves every other entry alone, including primitives being fetched. A request processed before the invalidate hits. One processed after it misses on a removed primitive and fetches it again. Which requests fall on which side of the invalidate is free.
    * - release of a primitive that is not held, is being fetched, or has count zero
@@ -322,12 +324,13 @@ A word is a valid bit and 41 bits of content.
      - 32
      - write data, or the read result on the way out
 
-The ring master sends words only while ``reg_ring_in_ready`` is high.
+The ring master sends words only while ``reg_ring_in_ready`` is high, and nothing while ``reg_rst_n`` is asserted.
 A word that enters in ``reg_clk`` cycle t leaves on ``reg_ring_out_*`` in cycle t + 10, in the order sent.
 A node that receives a word with hop zero serves it and passes it on with hop 15.
 For a read it replaces the data with the register's value.
 For a write it writes the register and passes the data unchanged.
 Every other node passes the word with hop reduced by one.
+The top node's output register passes the word unchanged, so a word served at hop h leaves with hop 7 + h.
 A word sent with hop 9 or more is served by no node.
 
 .. list-table::
@@ -345,6 +348,7 @@ A word sent with hop 9 or more is served by no node.
 
 Reads of an address that a node does not use return zero.
 Writes to such an address or to a read-only register are ignored.
+Bits that a register's row does not name read as zero, and writes to them are ignored (the top node has no invalidate, so it ignores ``ACTION`` bit 1).
 
 Top node registers
 ~~~~~~~~~~~~~~~~~~
@@ -471,6 +475,7 @@ A reset of one domain leaves the other domain running.
 A core reset (``core_rst_n``) empties every tag store, queue and pipeline, drops every outstanding request without a return, and sets every core-domain counter to zero.
 ``req0_ready``, ``req1_ready`` and ``prim_rsp_ready`` are low and ``ret0_valid``, ``ret1_valid`` and ``prim_req_valid`` are low while it lasts.
 The register ring keeps running, and ``CONTROL`` keeps its value.
+The count enable in the core domain is not reset, so counting follows ``CONTROL`` from the first cycle after a core reset.
 The launcher must treat every outstanding request as lost, and the primitive ring is reset with the block.
 
 A register ring reset (``reg_rst_n``) sets ``SCRATCH`` and ``CONTROL`` of every node to their reset values and drops every word in the ring.

@@ -70,7 +70,8 @@ Mode       Clocks           ``scan_en``
 
 Each raw reset is synchronized once, at the west edge of the top, by a ``pcache_sync`` on its own clock.
 A fixed two-stage pipeline then carries it through the domain.
-The first stage sits at the west end of the spine, and the second stage is one flop beside each bank's port edge and one for each region of top logic (spine and port column).
+The first stage sits at the west end of the spine.
+The second stage is one flop for each domain in the top, whose fan-out the flow buffers, and one of its own in each bank.
 The release therefore reaches every flop of a domain in the same cycle, through four flops (two in the synchronizer and two in the pipeline).
 The banks receive the pipelined resets on ``core_rst_sync_n`` and ``reg_rst_sync_n`` and use them as they are.
 Every flop has a synchronous reset or none, so every flop maps to a scan flop, and the clocks must run while a reset is applied.
@@ -98,6 +99,7 @@ The distributor computes bank and set from the head request of each port and sen
 It starts with two credits a bank, one for each place of the bank's input buffer.
 A credit is used when a request is sent and comes back as a ``req_credit`` pulse when the bank takes the request out of its input buffer.
 When the head requests of both ports name one bank, the port that lost the last such conflict is sent and the other request waits in its skid register.
+One conflict state serves all banks. Port 0 wins the first conflict after a core reset, and a conflict changes the state when its request is sent.
 
 Requests travel along the spine on two 38-bit lanes, and a selector beside each bank drives its ``req_*`` pins.
 A credit returned by ``req_credit`` is counted at the end of the cycle in which it arrives and can be spent from the next cycle.
@@ -226,8 +228,9 @@ The top node sits at the west end of the spine.
 The ring runs from it through banks 0 to 3 of the top row, west to east, then through banks 7 to 4 of the bottom row, east to west, and back to the top node.
 The top node registers the word on the way in and on the way out, and every bank node registers it once, so a word takes ten ``reg_clk`` cycles through the block.
 
-``CONTROL`` crosses into ``core_clk`` and the counters cross out by a request and acknowledge that repeat without pause.
-The sending side holds the value, and the receiving side takes a fresh copy at every completed exchange, so a side that leaves reset picks up current values within a few cycles.
+``CONTROL`` crosses into ``core_clk`` through a ``pcache_sync`` that no reset touches.
+The counters cross out by a request and acknowledge that repeat without pause.
+The core side holds the counts, and the register side takes a fresh copy at every completed exchange, so a side that leaves reset picks up current values within a few cycles.
 
 Counter clear and invalidate cross as a four-phase request and acknowledge.
 The register side raises the request on a write of 1, lowers it when it sees the acknowledge, and reports busy until the acknowledge has fallen.
