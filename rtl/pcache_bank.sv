@@ -73,6 +73,7 @@ module pcache_bank (
   logic [7:0]  set_event;
   logic        fill_done;
   logic [4:0]  fill_done_entry;
+  logic [3:0]  count_lowered;
 
   logic         fill_valid;
   logic [4:0]   fill_entry;
@@ -163,6 +164,7 @@ module pcache_bank (
     .set_event(set_event),
     .fill_done(fill_done),
     .fill_done_entry(fill_done_entry),
+    .count_lowered(count_lowered),
     .fill_valid(fill_valid),
     .fill_entry(fill_entry),
     .fill_slot(fill_slot),
@@ -202,6 +204,7 @@ module pcache_bank (
     .set_event(set_event),
     .fill_done(fill_done),
     .fill_done_entry(fill_done_entry),
+    .count_lowered(count_lowered),
     .issue_set_select(issue_set_select),
     .candidate_take(candidate_take),
     .candidate_valid(candidate_valid),

@@ -14,6 +14,7 @@ module pcache_miss_queue (
   input  logic [7:0]  set_event,
   input  logic        fill_done,
   input  logic [4:0]  fill_done_entry,
+  input  logic [3:0]  count_lowered,
   input  logic        candidate_take,
   output logic        candidate_valid,
   output logic        candidate_victim,
@@ -89,12 +90,13 @@ module pcache_miss_queue (
   assign issue_set = incoming.set;
 
   // actions of the tag stage
-  // a fill waiter parks again only at count 63, at the tail of its set, and a
-  // victim head that parks again as a victim keeps its place
+  // a fill waiter parks again only at count 63 and keeps its slot. a victim
+  // head leaves its set's list unless it parks again as a victim, which keeps
+  // its place.
   assign new_park = take & ~issue_replay & park;
   assign replay_take = take & issue_replay;
-  assign append = (new_park & park_victim) | (replay_take & park & ~issue_victim);
-  assign append_slot = issue_replay ? issue_index : free_slot;
+  assign append = new_park & park_victim;
+  assign append_slot = free_slot;
   assign append_link = append & |(set_waiting & issue_set_select);
   assign append_tail = set_tail[issue_set];
   assign head_remove = replay_take & issue_victim & ~(park & park_victim);
@@ -105,10 +107,17 @@ module pcache_miss_queue (
     logic     new_here;
     logic     replay_here;
     logic     payload_clk;
+    logic     count_wait;
     request_t stored;
 
     assign new_here = new_park & (free_slot == 5'(x));
     assign replay_here = replay_take & (issue_index == 5'(x));
+
+    // a waiter of a valid entry waits for its count, and every release of that
+    // entry makes it ready. the candidate register is left out, because its
+    // replay reaches the tag stage after the release.
+    assign count_wait = slot_valid[x] & ~slot_victim[x] & ~slot_ready[x] & (payload[x].set == issue_set)
+                      & ~(candidate_valid & ~candidate_victim & (candidate_index == 5'(x)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -120,7 +129,8 @@ module pcache_miss_queue (
         end else if (replay_here & ~park) begin
           slot_valid[x] <= 1'b0;
         end
-        if (fill_done & slot_valid[x] & ~slot_victim[x] & ({slot_way[x], payload[x].set} == fill_done_entry)) begin
+        if ((fill_done & slot_valid[x] & ~slot_victim[x] & ({slot_way[x], payload[x].set} == fill_done_entry))
+            | (count_wait & count_lowered[slot_way[x]])) begin
           slot_ready[x] <= 1'b1;
         end else if (load & any_fill & (fill_select == 5'(x))) begin
           slot_ready[x] <= 1'b0;

@@ -28,6 +28,7 @@ module pcache_tag_stage (
   output logic [7:0]        set_event,
   output logic              fill_done,
   output logic [4:0]        fill_done_entry,
+  output logic [3:0]        count_lowered,
   input  logic              fill_valid,
   input  logic [4:0]        fill_entry,
   input  logic [2:0]        fill_slot,
@@ -128,6 +129,7 @@ module pcache_tag_stage (
   logic [3:0]      way_hit_valid;
   logic [3:0]      way_access_valid;
   logic [3:0]      way_count_zero;
+  logic [3:0]      way_count_full;
   logic [3:0]      way_waiters_one;
   logic [3:0]      way_victim;
   logic [3:0]      way_blocked;
@@ -250,9 +252,10 @@ module pcache_tag_stage (
 
   // per entry terms
   // a release is decided first and never parks. a new lock that hits parks as
-  // a victim waiter while its set has victim waiters, or at count 63. replays
-  // skip the waiting set test, because a fill waiter must take its entry while
-  // it is still protected.
+  // a victim waiter while its set has victim waiters. otherwise a lock at count
+  // 63 parks as a waiter of its entry and holds it like a fill waiter, so it
+  // blocks nothing else in the set. replays skip the waiting set test, because
+  // a fill waiter must take its entry while it is still protected.
   always_comb begin
     for (int e = 0; e < 32; e++) begin
       entry_match[e] = (entry_valid[e] | entry_pending[e]) & tag_equal[e];
@@ -263,7 +266,8 @@ module pcache_tag_stage (
       entry_blocked[e] = lock_only & ((set_waiting[e % 8] & ~issue_replay) | entry_count_full[e]);
       entry_access_valid[e] = release_only | ~entry_blocked[e];
       if (entry_valid[e]) begin
-        entry_hit_write[e] = (lock_only & ~entry_blocked[e]) | (release_only & ~entry_count_zero[e]) | replay_fill;
+        entry_hit_write[e] = (lock_only & ~(set_waiting[e % 8] & ~issue_replay))
+                           | (release_only & ~entry_count_zero[e]) | replay_fill;
       end else begin
         entry_hit_write[e] = ~release_only;
       end
@@ -301,6 +305,7 @@ module pcache_tag_stage (
       way_access_valid[w] = |(entry_access_valid[w*8 +: 8] & set_select);
       way_blocked[w] = |(entry_blocked[w*8 +: 8] & set_select);
       way_count_zero[w] = |(entry_count_zero[w*8 +: 8] & set_select);
+      way_count_full[w] = |(entry_count_full[w*8 +: 8] & set_select);
       way_waiters_one[w] = |(entry_waiters_one[w*8 +: 8] & set_select);
       way_victim[w] = |(entry_victim[w*8 +: 8] & set_select);
       way_count[w] = '0;
@@ -324,7 +329,7 @@ module pcache_tag_stage (
   assign error = release_only & ~release_ok;
   assign miss = ~release_only & ~hit_any;
   assign allocate = miss & ~waiting_block & |way_victim;
-  assign park_victim = (~release_only & hit_valid & |(way_hit_valid & way_blocked)) | (miss & ~allocate);
+  assign park_victim = (lock_only & hit_valid & waiting_block) | (miss & ~allocate);
   assign park = take & ~access;
   assign park_way = allocate ? victim_index : hit_index;
   assign new_take = take & ~issue_replay;
@@ -345,7 +350,11 @@ module pcache_tag_stage (
         end else if (release_only & ~way_count_zero[w]) begin
           hit_count[w] = count_below[w];
         end
-        hit_waiters[w] = replay_fill ? waiters_below[w] : way_waiters[w];
+        if (lock_only & way_count_full[w]) begin
+          hit_waiters[w] = replay_fill ? way_waiters[w] : waiters_above[w];
+        end else begin
+          hit_waiters[w] = replay_fill ? waiters_below[w] : way_waiters[w];
+        end
       end
     end
   end
@@ -416,6 +425,7 @@ module pcache_tag_stage (
 
   assign fill_done = fill_valid & fill_last;
   assign fill_done_entry = fill_entry;
+  assign count_lowered = {4{take & release_only}} & way_hit_valid & ~way_count_zero;
 
   // sram stage
   always_ff @(posedge clk) begin
