@@ -149,7 +149,7 @@ release that misses, finds its entry pending or pending-sent, or finds count zer
 hit on a valid entry, set has no victim waiter                                     SRAM read, count raised by a lock or lowered by a release
 plain read or release that hits, set has victim waiters                            as above
 lock that hits, set has victim waiters                                             parks as a victim waiter at the tail of its set's FIFO, and does not protect its entry
-lock that would raise a count above 63                                             parks as a victim waiter
+lock that would raise a count above 63, set has no victim waiter                   parks as a count waiter of that entry
 hit on a pending or pending-sent entry                                             parks as a fill waiter of that entry
 miss, set has victim waiters                                                       parks as a victim waiter
 miss with a victim                                                                 the way becomes pending with the new tag and count zero, a fill request is queued, and the request parks as a fill waiter
@@ -157,6 +157,7 @@ miss without a victim                                                           
 =================================================================================  ============
 
 A lock that parks raises the count only when it replays and hits.
+A count waiter holds its entry as a fill waiter does and leaves the set's FIFO alone, so misses and other locks in the set go ahead of it.
 Every request and replay that enters the tag stage has a return-queue place reserved for it, and a request that parks gives its place back.
 A fill write and an invalidate need none.
 
@@ -164,11 +165,14 @@ Miss queue and replay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The miss queue has 32 entries, each holding a parked request and its kind.
-A fill waiter refers to one entry of the tag store.
+A fill waiter or count waiter refers to one entry of the tag store.
 Victim waiters are linked into one FIFO per set, so eight FIFOs share the 32 entries.
 Launcher rule 1 (the interface specification, section Launcher rules) keeps the number of parked requests at 32 or fewer, and releases never park, so the queue cannot overflow.
 
 A fill waiter becomes ready when its entry turns valid, whatever its age.
+A count waiter becomes ready with every release that lowers its entry's count, and it then replays as a fill waiter does.
+A fill waiter or count waiter whose replay would raise the count above 63 stays in its slot as a count waiter of the entry.
+A victim waiter that retries as the head of its FIFO and finds count 63 becomes a count waiter and leaves the FIFO, so the next waiter of the set retries at once.
 A set is marked changed by every tag-stage write to it and by an invalidate.
 Only the head of a set's FIFO retries, and only after its set has been marked changed since its last try.
 A retry that fails leaves the waiter at the head and clears the mark, so a younger waiter never retries before an older one of its set has left.
@@ -177,8 +181,8 @@ A selected replay that loses its slot to a fill write or an invalidate goes in t
 Selection and issue are both registered, so a waiting request reaches the tag stage at the earliest three cycles after the operation that let it proceed.
 New requests can take the tag stage in the two cycles between, and from then on only fill writes, an invalidate and other replays go ahead of it.
 At most two new requests therefore pass a waiting request that can proceed.
-Ready fill waiters go first, lowest queue slot first, then the heads of the victim FIFOs, lowest set first.
-A replaying fill waiter always finds its entry valid, and it is never held back by its set's victim waiters.
+Ready fill and count waiters go first, lowest queue slot first, then the heads of the victim FIFOs, lowest set first.
+A replaying fill or count waiter always finds its entry valid, and it is never held back by its set's victim waiters.
 
 Fill requests and fill assembly
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,8 +654,8 @@ The models settled these points, which the sections above state:
 * Launcher rule 3 counts every primitive held or requested by a wave that has not launched.
   A weaker wording, which counted only the requests of waves holding no lock on the primitive, still deadlocked: a wave holding C and reading A, and a second wave locking B and A, each waited on the other.
 * Launcher rule 4 counts the locks held or requested by waves that have not launched.
-* Only fill waiters protect an entry from eviction, and every pending entry always has a fill waiter, so the victim rule alone keeps an invalidate off pending entries.
-* A replaying fill waiter is never held back by victim waiters, even when it raises a count, and one whose replay would pass the lock limit becomes the youngest victim waiter.
+* Only fill and count waiters protect an entry from eviction, and every pending entry always has a fill waiter, so the victim rule alone keeps an invalidate off pending entries.
+* A replaying fill or count waiter is never held back by victim waiters, even when it raises a count, and one whose replay would pass the lock limit stays a count waiter of its entry.
 * When the head of a set's victim FIFO leaves, the next waiter retries without waiting for another change.
 
 Each model's counterexample with a rule switched off is a ``make model`` target that must find it, and the testbench run ``+test=rule_break`` repeats the first one on the block.
