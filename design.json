@@ -73,7 +73,10 @@
       "+test=ring",
       "+test=errors",
       "+test=backpressure",
-      "+test=rule_break"
+      "+test=rule_break",
+      "+test=fairness",
+      "+test=count_wait",
+      "+test=return_delay"
     ]
   },
   "spec": "doc/interface.rst",

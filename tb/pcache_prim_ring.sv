@@ -29,6 +29,9 @@ package pcache_ring_pkg;
     bit         reorder;
     int         gap_percent;
     int         ready_mode;
+    int         ready_period;
+    int         ready_percent;
+    int         ready_phase;
     int         stretch_left;
     bit         ready_state;
 
@@ -70,6 +73,9 @@ package pcache_ring_pkg;
       reorder = 1'b0;
       gap_percent = 0;
       ready_mode = 0;
+      ready_period = 24;
+      ready_percent = 30;
+      ready_phase = 0;
       stretch_left = 0;
       ready_state = 1'b1;
       fetches = 0;
@@ -151,6 +157,11 @@ package pcache_ring_pkg;
       case (ready_mode)
         0: req_ready = 1'b1;
         2: req_ready = 1'b0;
+        3: begin
+          req_ready = ready_phase == 0;
+          ready_phase = (ready_phase + 1) % ready_period;
+        end
+        4: req_ready = $urandom_range(99, 0) < ready_percent;
         default: begin
           if (stretch_left == 0) begin
             ready_state = !ready_state;

@@ -182,6 +182,8 @@ module pcache_tb;
   longint  fetches_by_bank_mark[8];
   logic [7:0] fetch_tag_of[prim_t];
   longint  fetch_cycle[prim_t];
+  longint  first_beat_cycle[prim_t];
+  longint  fill_cycle[prim_t];
 
   int      trace_bank;
   longint  cycle_limit;
@@ -377,10 +379,14 @@ module pcache_tb;
       fetch_cycle[ring.fetch_prim] = core_cycle;
       fetches_by_bank[bank_of(ring.fetch_prim)]++;
     end
-    if (ring.beat_event)
+    if (ring.beat_event) begin
       model.beat_seen(ring.beat_prim, ring.beat_index);
+      if (ring.beat_index == 0)
+        first_beat_cycle[ring.beat_prim] = core_cycle;
+    end
     if (ring.fill_event) begin
       model.fill_seen(ring.fill_prim);
+      fill_cycle[ring.fill_prim] = core_cycle;
       if (int'(bank_of(ring.fill_prim)) == trace_bank)
         note($sformatf("last beat of %06h", ring.fill_prim));
     end
@@ -794,6 +800,9 @@ module pcache_tb;
       "errors": test_errors();
       "backpressure": test_backpressure();
       "rule_break": test_rule_break();
+      "fairness": test_fairness();
+      "count_wait": test_count_wait();
+      "return_delay": test_return_delay();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet(20000);

@@ -1660,3 +1660,356 @@
                      rules.broken[4]));
     check_counters("after the stalls");
   endtask
+
+  typedef struct {
+    int    bank;
+    prim_t prim;
+    int    ticket;
+  } miss_t;
+
+  // earliest transfer of a miss of the bank that was older than settle cycles at cycle at and not yet fetched
+  function automatic longint waiting_since(miss_t misses[$], int bank, longint at, int settle);
+    longint since;
+    longint sent;
+    since = -1;
+    foreach (misses[i]) begin
+      if (misses[i].bank != bank || !model.ticket_transfer.exists(misses[i].ticket))
+        continue;
+      sent = model.ticket_transfer[misses[i].ticket];
+      if (sent > at - settle)
+        continue;
+      if (fetch_cycle.exists(misses[i].prim) && fetch_cycle[misses[i].prim] <= at)
+        continue;
+      if (since < 0 || sent < since)
+        since = sent;
+    end
+    return since;
+  endfunction
+
+  // between two fetches of a bank with a miss waiting, no other bank is fetched twice
+  function automatic void check_turns(string name, miss_t misses[$], longint from, longint to, int settle,
+                                      output int served[BANKS]);
+    int     bank_at[longint];
+    longint edges[$];
+    int     times[BANKS];
+    longint since;
+    string  order;
+    int     faults;
+    faults = 0;
+    foreach (served[b])
+      served[b] = 0;
+    foreach (misses[i])
+      if (fetch_cycle.exists(misses[i].prim) && fetch_cycle[misses[i].prim] > from &&
+          fetch_cycle[misses[i].prim] <= to) begin
+        bank_at[fetch_cycle[misses[i].prim]] = misses[i].bank;
+        served[misses[i].bank]++;
+      end
+    order = "";
+    foreach (bank_at[c])
+      if (order.len() < 96)
+        order = {order, $sformatf(" %0d", bank_at[c])};
+
+    for (int y = 0; y < BANKS; y++) begin
+      edges.delete();
+      edges.push_back(from);
+      foreach (bank_at[c])
+        if (bank_at[c] == y)
+          edges.push_back(c);
+      edges.push_back(to + 1);
+      for (int e = 0; e + 1 < edges.size(); e++) begin
+        since = waiting_since(misses, y, edges[e], settle);
+        if (since < 0)
+          continue;
+        foreach (times[x])
+          times[x] = 0;
+        foreach (bank_at[c])
+          if (c > edges[e] && c < edges[e + 1])
+            times[bank_at[c]]++;
+        foreach (times[x])
+          if (x != y && times[x] > 1 && faults < 3) begin
+            fail($sformatf("%s: bank %0d fetched %0d times in cycles %0d to %0d while bank %0d had a miss waiting from cycle %0d, so the miss arbiter did not serve the waiting banks in round-robin order",
+                           name, x, times[x], edges[e], edges[e + 1] - 1, y, since));
+            faults++;
+          end
+      end
+    end
+    $display("fairness: %s: fetches by bank %0d %0d %0d %0d %0d %0d %0d %0d, order%s", name, served[0], served[1],
+             served[2], served[3], served[4], served[5], served[6], served[7], order);
+  endfunction
+
+  function automatic miss_t fresh_miss(int bank, int lane, int slot, ref int serial);
+    miss_t m;
+    m.bank = bank;
+    m.prim = prim_at(bank, (2 * lane + bank) % SETS, serial);
+    m.ticket = read((bank + lane) % 2, 4 * bank + lane, m.prim, slot);
+    serial++;
+    return m;
+  endfunction
+
+  // four misses of new primitives kept waiting in every bank, each in a set of its own, while the ring takes one
+  // fetch in every 24 cycles; then rounds of three misses a bank against a ready that is high in 30% of cycles
+  task automatic test_fairness();
+    miss_t  misses[$];
+    int     current[BANKS][4];
+    int     served[BANKS];
+    int     serial;
+    int     least;
+    int     most;
+    longint from;
+    longint to;
+    longint waited;
+    cycle_limit = 20000;
+    age_limit = 5000;
+    serial = 30000;
+
+    ring.ready_mode = 3;
+    ring.ready_period = 24;
+    foreach (current[b, k])
+      current[b][k] = -1;
+    from = core_cycle + 300;
+    to = from + 2400;
+    while (core_cycle < to) begin
+      foreach (current[b, k])
+        if (current[b][k] < 0 || model.ticket_done(misses[current[b][k]].ticket)) begin
+          current[b][k] = misses.size();
+          misses.push_back(fresh_miss(b, k, k, serial));
+        end
+      @(posedge core_clk);
+    end
+    check_turns("ready one cycle in 24", misses, from, to, 60, served);
+    least = served[0];
+    most = served[0];
+    foreach (served[b]) begin
+      least = served[b] < least ? served[b] : least;
+      most = served[b] > most ? served[b] : most;
+    end
+    if (most - least > 2)
+      fail($sformatf("fairness: ready one cycle in 24: between %0d and %0d fetches a bank while every bank had misses waiting, expected equal shares",
+                     least, most));
+    wait_quiet(6000);
+
+    // each round starts with every miss already at the arbiter
+    for (int round = 0; round < 4; round++) begin
+      ring.ready_mode = 2;
+      misses.delete();
+      for (int k = 0; k < 3; k++)
+        for (int b = 0; b < BANKS; b++)
+          misses.push_back(fresh_miss(b, k, round, serial));
+      wait_ports();
+      cycles(40);
+      from = core_cycle;
+      ring.ready_mode = 4;
+      ring.ready_percent = 30;
+      waited = 0;
+      while (waited < 2000) begin
+        int left;
+        left = 0;
+        foreach (misses[i])
+          if (!fetch_cycle.exists(misses[i].prim))
+            left++;
+        if (left == 0)
+          break;
+        @(posedge core_clk);
+        waited++;
+      end
+      to = core_cycle;
+      check_turns($sformatf("ready in 30%% of cycles, round %0d", round), misses, from, to, 30, served);
+      wait_quiet(3000);
+    end
+    ring.ready_mode = 0;
+  endtask
+
+  // H held at count 0 and P at count 63 in one set with two free ways: a lock of P waits for its count, and
+  // a miss of Q and a lock hit of H in the same set go ahead of it
+  task automatic count_case(int b, int s, int serial);
+    prim_t h;
+    prim_t p;
+    prim_t q;
+    int    t[$];
+    int    t_full;
+    int    t_q;
+    int    t_read;
+    int    t_lock;
+    string where;
+    h = prim_at(b, s, serial);
+    p = prim_at(b, s, serial + 1);
+    q = prim_at(b, s, serial + 2);
+    where = $sformatf("count_wait: bank %0d set %0d", b, s);
+
+    wait_ticket(read(0, 0, h, 0), 400, "read of H");
+    for (int k = 0; k < MAX_COUNT; k++)
+      t.push_back(lock(k % 2, 1 + k / 2, p, k % 8));
+    wait_all(t, 3000, "lock of P towards count 63");
+    if (model.get_count(p) != MAX_COUNT || fetches_of(p) != 1)
+      fail($sformatf("%s: P at count %0d, fetched %0d times", where, model.get_count(p), fetches_of(p)));
+
+    t_full = lock(0, 40, p, 0);
+    wait_ports();
+    cycles(60);
+    if (model.ticket_done(t_full))
+      fail($sformatf("%s: a lock of P returned at count 63", where));
+
+    // the requests that must not wait, spaced so that the bank is otherwise idle for the lock hit
+    t_q = read(0, 41, q, 1);
+    wait_ports();
+    cycles(2);
+    t_read = read(1, 42, h, 2);
+    wait_ports();
+    cycles(2);
+    t_lock = lock(0, 43, h, 3);
+    wait_ports();
+    cycles(200);
+    if (!model.ticket_done(t_read) || model.ticket_latency(t_read) > HIT_LATENCY_LIMIT)
+      fail($sformatf("%s: plain read of H did not return within %0d cycles", where, HIT_LATENCY_LIMIT));
+    if (!model.ticket_done(t_lock))
+      fail($sformatf("%s: lock hit of H did not return for 200 cycles while only a lock of P at count 63 waits in its set, where a lock hit waits only behind a request that waits for a way",
+                     where));
+    else if (model.ticket_latency(t_lock) > HIT_LATENCY_LIMIT)
+      fail($sformatf("%s: lock hit of H returned after %0d cycles while only a lock of P at count 63 waits in its set, limit %0d",
+                     where, model.ticket_latency(t_lock), HIT_LATENCY_LIMIT));
+    if (fetches_of(q) != 1 || !model.ticket_done(t_q))
+      fail($sformatf("%s: miss of Q fetched %0d times and %s after 200 cycles in a set with two free ways, where a lock that waits for its count holds up no miss",
+                     where, fetches_of(q), model.ticket_done(t_q) ? "returned" : "not returned"));
+    if (model.ticket_done(t_full))
+      fail($sformatf("%s: the lock of P at count 63 returned before a release", where));
+
+    // one release lets the waiting lock of P in
+    wait_ticket(unlock(1, 1, p, 0), 30, "release of P");
+    wait_ticket(t_full, 100, "lock of P at count 63 after a release");
+    wait_ticket(t_q, 400, "read of Q");
+    wait_ticket(t_lock, 400, "lock of H");
+    t.delete();
+    for (int k = 1; k < MAX_COUNT; k++)
+      t.push_back(unlock(k % 2, 1 + k / 2, p, k % 8));
+    t.push_back(unlock(0, 40, p, 0));
+    t.push_back(unlock(1, 43, h, 3));
+    wait_all(t, 2000, "release");
+    if (model.get_count(p) != 0 || model.get_count(h) != 0)
+      fail($sformatf("%s: counts %0d and %0d after every release", where, model.get_count(p), model.get_count(h)));
+  endtask
+
+  task automatic test_count_wait();
+    cycle_limit = 30000;
+    count_case(2, 5, 31000);
+    count_case(0, 0, 31010);
+    count_case(5, 3, 31020);
+    count_case(7, 7, 31030);
+    check_counters("after count 63 waits");
+  endtask
+
+  // one read of a locked primitive against a fill of another primitive of its bank, at every offset from the
+  // first beat
+  task automatic late_line(int b, int serial);
+    prim_t h;
+    prim_t m;
+    int    t_m;
+    int    t_read;
+    int    latency;
+    int    offset;
+    int    worst;
+    int    slow;
+    string seen;
+    h = prim_at(b, 0, serial);
+    wait_ticket(lock(0, 1, h, 0), 400, "lock of H");
+    worst = 0;
+    slow = 0;
+    seen = "";
+    for (int d = 0; d < 32; d++) begin
+      m = prim_at(b, 1 + d % 7, serial + 1 + d);
+      ring.held[m] = 1'b1;
+      t_m = read(1, 2, m, d % 8);
+      while (fetches_of(m) == 0)
+        @(posedge core_clk);
+      cycles(4);
+      ring.release_prim(m);
+      cycles(d);
+      t_read = read(0, 3, h, d % 8);
+      wait_ticket(t_read, 60, "read of a locked primitive against a fill");
+      wait_ticket(t_m, 200, "miss");
+      if (!model.ticket_done(t_read) || !first_beat_cycle.exists(m))
+        continue;
+      latency = model.ticket_latency(t_read);
+      offset = int'(model.ticket_transfer[t_read] - first_beat_cycle[m]);
+      if (latency > worst)
+        worst = latency;
+      if (latency > HIT_LATENCY + 1) begin
+        slow++;
+        if (slow <= 3)
+          fail($sformatf("return_delay: bank %0d: a read of a held primitive transferred %0d cycles after the first beat of a fill took %0d cycles, limit %0d (delayed by at most one cycle per fill write)",
+                         b, offset, latency, HIT_LATENCY_LIMIT));
+      end
+      if (seen.len() < 200)
+        seen = {seen, $sformatf(" %0d:%0d", offset, latency)};
+    end
+    $display("return_delay: bank %0d: offset:latency%s", b, seen);
+    if (slow > 0)
+      fail($sformatf("return_delay: bank %0d: %0d of 32 reads against a fill took more than %0d cycles, worst %0d",
+                     b, slow, HIT_LATENCY_LIMIT, worst));
+    wait_ticket(unlock(0, 1, h, 0), 100, "release of H");
+  endtask
+
+  // reads of a locked primitive, one every two cycles, through a fill in the same bank
+  task automatic stream_fill(int b, int serial);
+    prim_t h;
+    prim_t m;
+    int    t[$];
+    int    t_m;
+    int    late;
+    int    worst;
+    int    during;
+    longint settled;
+    h = prim_at(b, 3, serial);
+    m = prim_at(b, 6, serial + 1);
+    wait_ticket(lock(0, 1, h, 0), 400, "lock of H");
+    t_m = -1;
+    settled = -1;
+    for (int i = 0; i < 400; i++) begin
+      t.push_back(read(0, 10 + i % 24, h, i % 8));
+      if (i == 20)
+        t_m = read(1, 2, m, 0);
+      if (settled < 0 && fill_cycle.exists(m))
+        settled = fill_cycle[m] + 40;
+      if (settled >= 0 && core_cycle > settled + 200)
+        break;
+      cycles(2);
+    end
+    wait_all(t, 200, "read of the stream");
+    wait_ticket(t_m, 400, "miss");
+    if (settled < 0)
+      fail($sformatf("return_delay: bank %0d: the fill of the stream case never arrived", b));
+    late = 0;
+    worst = 0;
+    during = 0;
+    foreach (t[i]) begin
+      if (!model.ticket_done(t[i]))
+        continue;
+      if (model.ticket_transfer[t[i]] < settled) begin
+        if (model.ticket_latency(t[i]) > during)
+          during = model.ticket_latency(t[i]);
+        if (model.ticket_latency(t[i]) > HIT_LATENCY + BEATS / 3)
+          fail($sformatf("return_delay: bank %0d: a read of the stream took %0d cycles during a fill of eight writes",
+                         b, model.ticket_latency(t[i])));
+        continue;
+      end
+      if (model.ticket_latency(t[i]) > HIT_LATENCY) begin
+        late++;
+        if (model.ticket_latency(t[i]) > worst)
+          worst = model.ticket_latency(t[i]);
+      end
+    end
+    $display("return_delay: bank %0d: stream up to %0d cycles during the fill, %0d of the reads after it above %0d cycles",
+             b, during, late, HIT_LATENCY);
+    if (late > 0)
+      fail($sformatf("return_delay: bank %0d: %0d reads of a held primitive, one every two cycles, took up to %0d cycles from 40 cycles after the last beat of a fill, expected %0d once the fill writes are past",
+                     b, late, worst, HIT_LATENCY));
+    wait_ticket(unlock(0, 1, h, 0), 100, "release of H");
+  endtask
+
+  task automatic test_return_delay();
+    cycle_limit = 30000;
+    late_line(1, 32000);
+    late_line(6, 32100);
+    stream_fill(3, 32200);
+    stream_fill(4, 32300);
+    check_counters("after reads against fills");
+  endtask
