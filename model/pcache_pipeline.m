@@ -38,12 +38,12 @@ type
 
   kind_t: enum { LOCK, PLAIN, LOCK_RELEASE, RELEASE };
   entry_state_t: enum { INVALID, PENDING, PENDING_SENT, VALID };
-  waiter_t: enum { FILL_WAITER, VICTIM_WAITER };
+  waiter_t: enum { FILL_WAITER, COUNT_WAITER, VICTIM_WAITER };
   phase_t: enum { IDLE, BUILD, ALLOCATE, LAUNCHED };
   op_t: enum { OP_IDLE, OP_FILL_WRITE, OP_INVALIDATE, OP_REPLAY, OP_REQUEST };
   access_t: enum { ACCESS_READ, ACCESS_WRITE, ACCESS_ERROR };
   response_t: enum { RESPONSE_NONE, RESPONSE_BEAT, RESPONSE_STALE };
-  outcome_t: enum { RETURNED, PARKED_FILL, PARKED_VICTIM_HOME, PARKED_VICTIM_TAIL };
+  outcome_t: enum { RETURNED, PARKED_FILL, PARKED_COUNT, PARKED_VICTIM_HOME, PARKED_VICTIM_TAIL };
 
   request_t: record
     wave: wave_t;
@@ -62,6 +62,7 @@ type
     request: request_t;
     kind: waiter_t;
     way: way_t;
+    ready: boolean;
   end;
 
   wave_rec_t: record
@@ -285,13 +286,13 @@ end;
 function is_head(i: queue_index_t): boolean;
 begin
   return queue[i].kind = VICTIM_WAITER
-         & forall j: queue_index_t do j >= i | queue[j].kind = FILL_WAITER end;
+         & forall j: queue_index_t do j >= i | queue[j].kind != VICTIM_WAITER end;
 end;
 
 function referenced(x: way_t): boolean;
 begin
   return exists i: queue_index_t do
-    i < queue_count & queue[i].kind = FILL_WAITER & queue[i].way = x
+    i < queue_count & queue[i].kind != VICTIM_WAITER & queue[i].way = x
   end;
 end;
 
@@ -317,6 +318,7 @@ begin
   queue[position].request := r;
   queue[position].kind := k;
   undefine queue[position].way;
+  queue[position].ready := false;
   queue_count := queue_count + 1;
 end;
 
@@ -327,6 +329,10 @@ begin
     if i < queue_count & !(busy & i = busy_position) then
       if queue[i].kind = FILL_WAITER then
         if ways[queue[i].way].state = VALID then
+          return i;
+        end;
+      elsif queue[i].kind = COUNT_WAITER then
+        if queue[i].ready then
           return i;
         end;
       elsif set_changed & is_head(i) then
@@ -370,6 +376,14 @@ begin
   outcome := PARKED_FILL;
 end;
 
+-- a lock at the count limit waits for a release of its entry and holds the entry meanwhile
+procedure park_count(r: request_t; position: queue_count_t; x: way_t; var outcome: outcome_t);
+begin
+  queue_insert(position, r, COUNT_WAITER);
+  queue[position].way := x;
+  outcome := PARKED_COUNT;
+end;
+
 procedure park_victim(r: request_t; position: queue_count_t; head_retry: boolean;
                       var outcome: outcome_t);
 begin
@@ -399,6 +413,13 @@ begin
     if hit & ways[w].state = VALID & ways[w].count > 0 then
       ways[w].count := ways[w].count - 1;
       set_changed := true;
+      for i: queue_index_t do
+        if i < queue_count then
+          if queue[i].kind = COUNT_WAITER & queue[i].way = w then
+            queue[i].ready := true;
+          end;
+        end;
+      end;
       reserve(r, false, w);
     else
       reserve(r, true, choice);
@@ -414,7 +435,9 @@ begin
       park_victim(r, queue_count, false, outcome);
     elsif ways[w].count = MAX_COUNT then
       cover "lock count saturated" true;
-      park_victim(r, head_retry ? position : queue_count, head_retry, outcome);
+      cover "victim head waits for its count" head_retry | QUEUE_SIZE < 3 | LIST_SIZE < 3;
+      cover "replay waits for its count" fill_replay;
+      park_count(r, head_retry ? position : queue_count, w, outcome);
     else
       assert "older victim waiter overtaken" head_retry | fill_replay | victim_waiters() = 0;
       ways[w].count := ways[w].count + 1;
@@ -573,6 +596,8 @@ begin
       replay_at < queue_count
       & (queue[replay_at].kind = FILL_WAITER
          -> ways[queue[replay_at].way].state = VALID)
+      & (queue[replay_at].kind = COUNT_WAITER
+         -> queue[replay_at].ready & ways[queue[replay_at].way].state = VALID)
       & (queue[replay_at].kind = VICTIM_WAITER -> is_head(replay_at) & set_changed);
     r := queue[replay_at].request;
     head := queue[replay_at].kind = VICTIM_WAITER;

@@ -29,7 +29,7 @@ type
 
   kind_t: enum { LOCK, PLAIN, LOCK_RELEASE, RELEASE };
   entry_state_t: enum { INVALID, PENDING, PENDING_SENT, VALID };
-  waiter_t: enum { FILL_WAITER, VICTIM_WAITER };
+  waiter_t: enum { FILL_WAITER, COUNT_WAITER, VICTIM_WAITER };
   phase_t: enum { IDLE, BUILD, ALLOCATE, LAUNCHED };
 
   request_t: record
@@ -50,6 +50,7 @@ type
     request: request_t;
     kind: waiter_t;
     way: way_t;
+    ready: boolean;
   end;
 
   wave_rec_t: record
@@ -238,13 +239,13 @@ end;
 function is_head(i: queue_index_t): boolean;
 begin
   return queue[i].kind = VICTIM_WAITER
-         & forall j: queue_index_t do j >= i | queue[j].kind = FILL_WAITER end;
+         & forall j: queue_index_t do j >= i | queue[j].kind != VICTIM_WAITER end;
 end;
 
 function referenced(x: way_t): boolean;
 begin
   return exists i: queue_index_t do
-    i < queue_count & queue[i].kind = FILL_WAITER & queue[i].way = x
+    i < queue_count & queue[i].kind != VICTIM_WAITER & queue[i].way = x
   end;
 end;
 
@@ -255,6 +256,9 @@ begin
   end;
   if queue[i].kind = FILL_WAITER then
     return ways[queue[i].way].state = VALID;
+  end;
+  if queue[i].kind = COUNT_WAITER then
+    return queue[i].ready;
   end;
   return set_changed & is_head(i);
 end;
@@ -286,6 +290,7 @@ begin
   queue[position].request := r;
   queue[position].kind := k;
   undefine queue[position].way;
+  queue[position].ready := false;
   queue_count := queue_count + 1;
 end;
 
@@ -301,6 +306,13 @@ function victim_ok(x: way_t): boolean;
 begin
   return ways[x].state = INVALID
          | (ways[x].state = VALID & ways[x].count = 0 & !referenced(x));
+end;
+
+-- a lock at the count limit waits for a release of its entry and holds the entry meanwhile
+procedure park_count(r: request_t; position: queue_count_t; x: way_t);
+begin
+  queue_insert(position, r, COUNT_WAITER);
+  queue[position].way := x;
 end;
 
 procedure park_victim(r: request_t; position: queue_count_t; head_retry: boolean;
@@ -332,6 +344,13 @@ begin
     if hit & ways[w].state = VALID & ways[w].count > 0 then
       ways[w].count := ways[w].count - 1;
       set_changed := true;
+      for i: queue_index_t do
+        if i < queue_count then
+          if queue[i].kind = COUNT_WAITER & queue[i].way = w then
+            queue[i].ready := true;
+          end;
+        end;
+      end;
       receive(r, false, w);
     else
       receive(r, true, choice);
@@ -347,7 +366,9 @@ begin
       park_victim(r, queue_count, false, stayed);
     elsif ways[w].count = MAX_COUNT then
       cover "lock count saturated" true;
-      park_victim(r, position, head_retry, stayed);
+      cover "victim head waits for its count" head_retry;
+      cover "replay waits for its count" fill_replay;
+      park_count(r, position, w);
     else
       assert "older victim waiter overtaken" head_retry | fill_replay | victim_waiters() = 0;
       ways[w].count := ways[w].count + 1;
