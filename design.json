@@ -73,10 +73,7 @@
       "+test=ring",
       "+test=errors",
       "+test=backpressure",
-      "+test=rule_break",
-      "+test=fairness",
-      "+test=count_wait",
-      "+test=return_delay"
+      "+test=rule_break"
     ]
   },
   "spec": "doc/interface.rst",

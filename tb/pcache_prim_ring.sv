@@ -67,6 +67,15 @@ package pcache_ring_pkg;
     longint     ready_low_cycles;
 
     function new();
+      defaults();
+      fetches = 0;
+      beats_sent = 0;
+      strays_sent = 0;
+      ready_low_cycles = 0;
+      reset();
+    endfunction
+
+    function void defaults();
       hold = 1'b0;
       delay_min = 0;
       delay_max = 0;
@@ -78,11 +87,6 @@ package pcache_ring_pkg;
       ready_phase = 0;
       stretch_left = 0;
       ready_state = 1'b1;
-      fetches = 0;
-      beats_sent = 0;
-      strays_sent = 0;
-      ready_low_cycles = 0;
-      reset();
     endfunction
 
     function void reset();

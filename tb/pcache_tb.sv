@@ -789,8 +789,18 @@ module pcache_tb;
     start_up();
     case (test_name)
       "workload": test_workload();
-      "latency": test_latency();
-      "locks": test_locks();
+      "latency": begin
+        test_latency();
+        wait_quiet(20000);
+        restart_core();
+        test_return_delay();
+      end
+      "locks": begin
+        test_locks();
+        wait_quiet(20000);
+        restart_core();
+        test_count_wait();
+      end
       "replay": test_replay();
       "conflict": test_conflict();
       "invalidate": test_invalidate();
@@ -798,7 +808,12 @@ module pcache_tb;
       "reg_reset": test_reg_reset();
       "ring": test_ring();
       "errors": test_errors();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        wait_quiet(20000);
+        restart_core();
+        test_fairness();
+      end
       "rule_break": test_rule_break();
       "fairness": test_fairness();
       "count_wait": test_count_wait();

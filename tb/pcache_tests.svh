@@ -928,6 +928,20 @@
     wait_all(t, 400, "first request after a core reset");
   endtask
 
+  // a quiet core reset and the ring's default answers, so that a second test
+  // starts from an empty block
+  task automatic restart_core();
+    ring.defaults();
+    @(negedge core_clk);
+    #0.2 core_rst_n = 1'b0;
+    cycles(20);
+    @(negedge core_clk);
+    #0.3 core_rst_n = 1'b1;
+    while (core_phase != PHASE_RUN)
+      @(posedge core_clk);
+    cycles(4);
+  endtask
+
   task automatic random_pool(int per_set, int serial);
     for (int b = 0; b < BANKS; b++) begin
       traffic.pool[b].delete();
@@ -1758,7 +1772,7 @@
     longint from;
     longint to;
     longint waited;
-    cycle_limit = 20000;
+    cycle_limit = core_cycle + 20000;
     age_limit = 5000;
     serial = 30000;
 
@@ -1889,7 +1903,7 @@
   endtask
 
   task automatic test_count_wait();
-    cycle_limit = 30000;
+    cycle_limit = core_cycle + 30000;
     count_case(2, 5, 31000);
     count_case(0, 0, 31010);
     count_case(5, 3, 31020);
@@ -2006,7 +2020,7 @@
   endtask
 
   task automatic test_return_delay();
-    cycle_limit = 30000;
+    cycle_limit = core_cycle + 30000;
     late_line(1, 32000);
     late_line(6, 32100);
     stream_fill(3, 32200);
