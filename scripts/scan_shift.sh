@@ -6,8 +6,9 @@ level=${1:-pcache_bank}
 case_tcl=${2:-}
 threads=${THREADS:-2}
 build=build/checks/scan_shift
-bank_odb=${SCAN_BANK_ODB:-build/pcache_bank/8_stitch.odb}
+bank_odb=${SCAN_BANK_ODB:-build/pcache_bank/final.odb}
 bank_chains=build/pcache_bank/8_stitch.chains
+only=${SCAN_ONLY:-}
 fail() {
   echo "scan_shift: $*"
   exit 1
@@ -27,7 +28,7 @@ case $level in
     chains=$bank_chains
     ;;
   pcache)
-    odb=${SCAN_ODB:-build/pcache/8_stitch.odb}
+    odb=${SCAN_ODB:-build/pcache/final.odb}
     chains=build/pcache/8_stitch.chains
     ;;
   *)
@@ -72,6 +73,40 @@ width=$(wc -l < "$work/chains.txt")
 awk '$1 != NR - 1 { gap = 1 } END { exit gap }' "$work/chains.txt" \
   || fail "chains are not numbered 0 to $((width - 1)) (see $work/chains.txt)"
 
+# a bad case may name the chains that it breaks, and only those are shifted
+if [ -n "$only" ]; then
+  for chain in $only; do
+    [[ $chain =~ ^[0-9]+$ ]] && [ "$chain" -lt "$width" ] || fail "no chain '$chain' among 0 to $((width - 1))"
+  done
+  awk -v only=" $only " 'index(only, " " $1 " ")' "$work/chains.txt" > "$work/selected.txt"
+else
+  cp "$work/chains.txt" "$work/selected.txt"
+fi
+selected=$(wc -l < "$work/selected.txt")
+
+# the testbench reads every flop of the shifted chains by name near the end of each pass, so that
+# a chain of the right length with its flops out of the stitch stage's order still fails
+flop_order() {
+  awk -v scope="$2" -v base="$3" '{
+    name = $2
+    gsub(/\\/, "", name)
+    print $1 + base, stage[$1]++, (scope == "" ? "" : "\\" scope " .") "\\" name " "
+  }' "$1"
+}
+{
+  flop_order "$chains" "" 0
+  if [ "$level" = pcache ]; then
+    for ((bank = 0; bank < first / per_level; bank++)); do
+      flop_order "$bank_chains" "g_bank[$bank].u_bank" $((bank * per_level))
+    done
+  fi
+} | awk 'NR == FNR { keep[$1] = 1; next } ($1 in keep)' "$work/selected.txt" - > "$work/flops.txt"
+flops=$(wc -l < "$work/flops.txt")
+[ "$flops" -gt 0 ] || fail "no flops in the chains under test"
+cut -d' ' -f1,2 "$work/flops.txt" > "$work/probes.txt"
+awk '{ path = $0; sub(/^[0-9]+ [0-9]+ /, "", path); printf "    probe_value[%d] = dut.%s.QN;\n", NR - 1, path }' \
+  "$work/flops.txt" > "$work/scan_probes.svh"
+
 # netlists, written from the databases at run time
 write_netlist() {
   SCAN_ODB=$1 SCAN_NETLIST=$2 SCAN_CASE=${3:-} SCAN_CHAINS_FILE=$4 \
@@ -82,12 +117,21 @@ write_netlist "$odb" "$work/$level.v" "$case_tcl" "$chains"
 netlists=("$work/$level.v")
 if [ "$level" = pcache ]; then
   write_netlist "$bank_odb" "$work/pcache_bank.v" "" "$bank_chains"
-  netlists+=("$work/pcache_bank.v")
+  # with only the top's own chains under test, the banks are left empty to save time
+  if awk -v first="$first" '$1 < first { bank = 1 } END { exit bank }' "$work/selected.txt"; then
+    awk '/^module /, /;$/ { print; next } /^ *(input|output|inout) / { print } END { print "endmodule" }' \
+      "$work/pcache_bank.v" > "$work/pcache_bank_empty.v"
+    grep -q '^module pcache_bank ' "$work/pcache_bank_empty.v" || fail "no pcache_bank ports in $work/pcache_bank.v"
+    netlists+=("$work/pcache_bank_empty.v")
+  else
+    netlists+=("$work/pcache_bank.v")
+  fi
 fi
 
 scripts/kit_models.sh "$work/kit" || fail "kit models could not be prepared"
 
-iverilog -g2012 -s scan_shift_tb -DSCAN_TOP="$level" -DSCAN_WIDTH="$width" -o "$work/scan_shift.vvp" \
+iverilog -g2012 -s scan_shift_tb -DSCAN_TOP="$level" -DSCAN_WIDTH="$width" -DSCAN_FLOPS="$flops" -I"$work" \
+  -o "$work/scan_shift.vvp" \
   tests/scan_shift_tb.sv "${netlists[@]}" "$work/kit/fakeram_256x64.v" "$work/kit/asap7_cells.v" \
   > "$work/compile.log" 2>&1 \
   || { grep -v 'sorry:' "$work/compile.log" | head -20; fail "compilation failed (see $work/compile.log)"; }
@@ -97,16 +141,17 @@ if grep -i 'warning' "$work/compile.log" | grep -v 'sorry:' | grep -q .; then
 fi
 
 start=$SECONDS
-timeout 3600 vvp -n "$work/scan_shift.vvp" +chains="$work/chains.txt" > "$work/simulation.log" 2>&1
+timeout 3600 vvp -n "$work/scan_shift.vvp" +chains="$work/selected.txt" +probes="$work/probes.txt" \
+  > "$work/simulation.log" 2>&1
 status=$?
 [ $status -eq 0 ] || { tail -5 "$work/simulation.log"; fail "simulation exited with $status (see $work/simulation.log)"; }
 
 simulated=$(sed -n 's/^scan_shift_chains \([0-9][0-9]*\)$/\1/p' "$work/simulation.log")
 failures=$(sed -n 's/^scan_shift_failures \([0-9][0-9]*\)$/\1/p' "$work/simulation.log")
 [ -n "$simulated" ] && [ -n "$failures" ] || { tail -5 "$work/simulation.log"; fail "no result (see $work/simulation.log)"; }
-[ "$simulated" -eq "$width" ] || fail "$simulated of $width chains simulated"
+[ "$simulated" -eq "$selected" ] || fail "$simulated of $selected chains simulated"
 
 grep -v -e '^scan_shift_' -e 'finish called' -e 'in fakeram_256x64$' "$work/simulation.log"
-echo "$level: $width chains from $odb, simulated in $((SECONDS - start)) s"
+echo "$level: $selected of $width chains ($flops flops) from $odb, simulated in $((SECONDS - start)) s"
 echo "scan_shift_failures $failures"
 [ "$failures" -eq 0 ]

@@ -3,8 +3,10 @@
 module scan_shift_tb;
 
   localparam int WIDTH = `SCAN_WIDTH;
+  localparam int FLOPS = `SCAN_FLOPS;
   localparam int STREAM = 32768;
   localparam int SPREAD = 97;
+  localparam int SNAPSHOTS = 16;
 
   logic             core_clk = 1'b0;
   logic             reg_clk = 1'b0;
@@ -40,6 +42,29 @@ module scan_shift_tb;
   bit  inverted [WIDTH];
   int  compared [WIDTH];
   int  mismatches [WIDTH];
+  int  misplaced [WIDTH];
+
+  // every flop of the chains under test, by name, in the stitch stage's order
+  int   probe_chain [FLOPS];
+  int   probe_stage [FLOPS];
+  logic probe_value [FLOPS];
+  bit   probe_wrong [FLOPS];
+
+  task automatic sample_probes;
+`include "scan_probes.svh"
+  endtask
+
+  // stage s of a chain holds the bit that entered s edges ago, and every stage inverts
+  task automatic check_order(input bit reg_pass, input int edge_index);
+    sample_probes();
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      int chain = probe_chain[flop];
+      if (on_reg_clk[chain] == reg_pass && probe_value[flop]
+          !== (stream[SPREAD * chain + edge_index - 1 - probe_stage[flop]] ^ (probe_stage[flop] % 2 == 0))) begin
+        probe_wrong[flop] = 1'b1;
+      end
+    end
+  endtask
 
   // one pass for each clock, and only that clock pulses. a flop on the other
   // clock stands still and breaks its chain.
@@ -47,7 +72,7 @@ module scan_shift_tb;
     int longest = 0;
     int cycles;
     for (int chain = 0; chain < WIDTH; chain++) begin
-      if (on_reg_clk[chain] == reg_pass) begin
+      if (listed[chain] && on_reg_clk[chain] == reg_pass) begin
         longest = length[chain] > longest ? length[chain] : longest;
         measured[chain] = -1;
       end
@@ -64,7 +89,7 @@ module scan_shift_tb;
 
     for (int edge_index = 1; edge_index <= cycles; edge_index++) begin
       for (int chain = 0; chain < WIDTH; chain++) begin
-        scan_in[chain] = on_reg_clk[chain] == reg_pass ? stream[SPREAD * chain + edge_index - 1] : 1'b0;
+        scan_in[chain] = listed[chain] && on_reg_clk[chain] == reg_pass ? stream[SPREAD * chain + edge_index - 1] : 1'b0;
       end
       #5;
       if (reg_pass) reg_clk = 1'b1;
@@ -76,7 +101,7 @@ module scan_shift_tb;
       // a chain's output stays unknown until the first pattern bit arrives,
       // because simulation starts with every flop unknown
       for (int chain = 0; chain < WIDTH; chain++) begin
-        if (on_reg_clk[chain] != reg_pass) begin
+        if (!listed[chain] || on_reg_clk[chain] != reg_pass) begin
           continue;
         end
         if (measured[chain] < 0) begin
@@ -91,6 +116,9 @@ module scan_shift_tb;
             mismatches[chain]++;
           end
         end
+      end
+      if (edge_index > cycles - SNAPSHOTS) begin
+        check_order(reg_pass, edge_index);
       end
     end
   endtask
@@ -122,19 +150,40 @@ module scan_shift_tb;
     end
     $fclose(file);
 
+    if (!$value$plusargs("probes=%s", file_name)) begin
+      $fatal(1, "scan_shift_tb: no +probes=FILE");
+    end
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      $fatal(1, "scan_shift_tb: cannot open %s", file_name);
+    end
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      if ($fscanf(file, "%d %d", probe_chain[flop], probe_stage[flop]) != 2 || !listed[probe_chain[flop]]
+          || probe_stage[flop] >= length[probe_chain[flop]]) begin
+        $fatal(1, "scan_shift_tb: line %0d of %s does not name a stage of a listed chain", flop + 1, file_name);
+      end
+    end
+    $fclose(file);
+
     #1;
     shift(1'b0);
     shift(1'b1);
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      misplaced[probe_chain[flop]] += probe_wrong[flop];
+    end
 
-    $display("%5s  %-8s  %5s  %5s  %-13s  %-13s  %10s  %s", "chain", "clock", "flops", "delay",
-      "inversion", "seen", "mismatches", "result");
+    $display("%5s  %-8s  %5s  %5s  %-13s  %-13s  %10s  %9s  %s", "chain", "clock", "flops", "delay",
+      "inversion", "seen", "mismatches", "misplaced", "result");
     for (chain = 0; chain < WIDTH; chain++) begin
-      pass = listed[chain] && measured[chain] == length[chain] && inverted[chain] == length[chain] % 2
-        && mismatches[chain] == 0 && compared[chain] > length[chain];
-      $display("%5d  %-8s  %5d  %5d  %-13s  %-13s  %10d  %s", chain, on_reg_clk[chain] ? "reg_clk" : "core_clk",
+      if (!listed[chain]) begin
+        continue;
+      end
+      pass = measured[chain] == length[chain] && inverted[chain] == length[chain] % 2
+        && mismatches[chain] == 0 && compared[chain] > length[chain] && misplaced[chain] == 0;
+      $display("%5d  %-8s  %5d  %5d  %-13s  %-13s  %10d  %9d  %s", chain, on_reg_clk[chain] ? "reg_clk" : "core_clk",
         length[chain], measured[chain], length[chain] % 2 ? "inverting" : "non-inverting",
         measured[chain] < 0 ? "none" : inverted[chain] ? "inverting" : "non-inverting",
-        mismatches[chain], pass ? "pass" : "FAIL");
+        mismatches[chain], misplaced[chain], pass ? "pass" : "FAIL");
       failures += !pass;
       chains += listed[chain];
     end
