@@ -670,7 +670,7 @@ The project's own scripts cover the rest.
 ==========================================  ==============  ============
 Script                                      Level           Pass
 ==========================================  ==============  ============
-scan shift simulation                       both            a pattern passes through every chain with the expected inversion
+scan shift simulation                       both            on the final database, a pattern passes through every chain with the expected inversion and every flop in its stitched place
 four-state simulation after reset (Icarus)  top             no control output is unknown after reset
 flat timing                                 top with banks  setup and hold met in both modes at SS and FF, with each level's netlist and parasitics
 utilization                                 bank            52% at RTL freeze, by the definition under Floorplan

@@ -84,7 +84,7 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | both levels from a clean checkout to GDS (the top routed beside the bank against its global-route views, then repaired against the finished bank's views in its ECO stage), their final reports, `signoff` at both levels (the bank's beside the top's ECO and fix stages) and every own check |
 | `make top-route`, `make top-eco`, `make top-fix`, `make top-gds` | the top through detailed routing, through its post-route timing repair (repair, then global and detailed routing from scratch), through a last repair whose changed nets alone get new guides, the clock trunks drawn on M6 and M7 and that repair run again around them, and to its GDS |
 | `make flat-timing` | timing, skew and insertion of the two levels together, after the sign-off runs (both modes at SS and FF, side by side) |
-| `make own-checks` | scan shift through every chain of both levels and the four-state simulation |
+| `make own-checks` | scan shift through every chain of both levels' final databases, with every flop in its stitched place, and the four-state simulation |
 | `make own-check-cases` | the own checks on their bad inputs |
 | `make model` | the Murphi models of the protocol and the bank pipeline |
 | `make check-reports` | the project's own checks on their good and bad cases |
