@@ -626,8 +626,8 @@ The bank is tested where it stands, in the top's testbench.
 Run                     Traffic and checks
 ======================  ==================
 ``+test=workload``      sustained two requests a cycle over a working set that fits after warm-up, with locks, releases and plain reads. Prints ``FIGURE return_gbps`` (steady-state peak, 768 expected) and gives the activity for power.
-``+test=latency``       single hits on idle banks and ports, from both ports to every bank. Prints ``FIGURE hit_latency_cycles`` (8, limit 9).
-``+test=locks``         lock and release sequences, all four ways of a set locked, counts up to 63 and a lock at 63. No locked entry is evicted, a fully locked set stalls its misses and resumes after a release.
+``+test=latency``       single hits on idle banks and ports, from both ports to every bank. Prints ``FIGURE hit_latency_cycles`` (8, limit 9). After a core reset, reads of a held primitive against a fill take at most 9 cycles, and a stream of one read in two cycles through a fill is back at 8 cycles once the fill writes are past.
+``+test=locks``         lock and release sequences, all four ways of a set locked, counts up to 63 and a lock at 63. No locked entry is evicted, a fully locked set stalls its misses and resumes after a release. After a core reset, a lock waiting at count 63 holds up no miss and no lock hit of another primitive of its set.
 ``+test=replay``        fill waiters that overtake victim waiters, victim waiters in age order, lock hits behind victim waiters, and every counterexample of the protocol models.
 ``+test=conflict``      both ports aimed at one bank while fills and replays take its pipeline and its credits run out. Every request returns once.
 ``+test=invalidate``    invalidates during traffic with fills outstanding, back to back. Only free ways are removed and no line of another primitive is returned.
@@ -635,7 +635,7 @@ Run                     Traffic and checks
 ``+test=reg_reset``     register-ring reset alone in mid-traffic and mid-word, and a word in the first cycle after ``reg_ring_in_ready`` rises. Core traffic is undisturbed and no action starts.
 ``+test=ring``          reads and writes at every hop, unused addresses, hop 9 and above, back-to-back clears and invalidates, and a second write while busy. Checks the ten-cycle transit and that each action runs the stated number of times.
 ``+test=errors``        releases that miss, hit a fetch or hit count zero, also with the miss queue full, and beats for entries that are not waiting. Checks error lines, ``ERROR_COUNT``, ``DROP_COUNT`` and that a dropped beat returns nothing.
-``+test=backpressure``  ``prim_req_ready`` held low for long stretches, return queues and credits filled, and requests held against a low ready. Nothing is lost or duplicated.
+``+test=backpressure``  ``prim_req_ready`` held low for long stretches, return queues and credits filled, and requests held against a low ready. Nothing is lost or duplicated. After a core reset, with ``prim_req_ready`` high one cycle in 24 or at random in 30% of cycles, every bank with a fetch waiting is served in turn.
 ``+test=rule_break``    one wave locks five primitives of one set, and plain reads of lockless waves are left out of launcher rule 3. The run passes when the stall is seen and no return is lost or corrupted.
 ======================  ==================
 
