@@ -60,12 +60,16 @@ signoff:
 	$(MAKE) flat-timing flat-timing-case || failed="$$failed flat-timing"; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
+# SIGNOFF_RECORD=--record writes the sign-off figures to runs/signoff.csv, after a change that
+# moves them
+SIGNOFF_RECORD ?=
+
 # the bank's final report, then its sign-off run, which runs even if the report failed
 signoff-bank: $(BANK_BUILD)/final.gds
 	@status=0; $(MAKE) bank-final-report || status=1; \
-	$(SIGNOFF) run signoff/pcache_bank.toml -j $(SIGNOFF_SIDE_CORES) --out build/signoff/pcache_bank || status=1; \
+	$(SIGNOFF) run signoff/pcache_bank.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_SIDE_CORES) --out build/signoff/pcache_bank || status=1; \
 	exit $$status
 
 # the sign-off run reads the bank's views at all three corners, and the top's stages only SS and FF
 signoff-top: $(TOP_BUILD)/final.gds bank-views
-	$(SIGNOFF) run signoff/pcache.toml -j $(SIGNOFF_CORES) --out build/signoff/pcache
+	$(SIGNOFF) run signoff/pcache.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out build/signoff/pcache
