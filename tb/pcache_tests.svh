@@ -257,6 +257,29 @@
     $display("FIGURE hit_latency_cycles %0d", worst);
     check_counters("after latency");
 
+    // one hit on each port in the same cycle, every ordered pair of banks
+    for (int b0 = 0; b0 < BANKS; b0++)
+      for (int b1 = 0; b1 < BANKS; b1++) begin
+        int pair[2];
+        if (b0 == b1)
+          continue;
+        pair[0] = read(0, 40, prims[b0], b1);
+        pair[1] = read(1, 41, prims[b1], b0);
+        wait_ticket(pair[0], 100, "paired hit on port 0");
+        wait_ticket(pair[1], 100, "paired hit on port 1");
+        if (!model.ticket_done(pair[0]) || !model.ticket_done(pair[1]))
+          continue;
+        if (model.ticket_transfer[pair[0]] != model.ticket_transfer[pair[1]])
+          fail($sformatf("paired hits on banks %0d and %0d transferred at cycles %0d and %0d", b0, b1,
+                         model.ticket_transfer[pair[0]], model.ticket_transfer[pair[1]]));
+        foreach (pair[k])
+          if (model.ticket_latency(pair[k]) != HIT_LATENCY)
+            fail($sformatf("paired hits on banks %0d and %0d: port %0d took %0d cycles, expected %0d", b0, b1, k,
+                           model.ticket_latency(pair[k]), HIT_LATENCY));
+        cycles(3);
+      end
+    check_counters("after paired hits");
+
     sweep_ways(20000);
     check_counters("after the way sweep");
   endtask
