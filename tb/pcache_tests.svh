@@ -1925,12 +1925,107 @@
       fail($sformatf("%s: counts %0d and %0d after every release", where, model.get_count(p), model.get_count(h)));
   endtask
 
+  // P held at count 63 by launched waves and a lock of P parked in miss-queue slot 6, behind six fill waiters of
+  // R from another set of the bank and ahead of three more; R's answer is held in the ring and a release of P
+  // is sent at a swept offset from R's last beat, so that it reaches the tag stage while the fill waiters of R
+  // pass through the replay candidate
+  task automatic count_fill_case(int b, int s, int serial);
+    prim_t  p;
+    prim_t  r;
+    int     t[$];
+    int     t_r[$];
+    int     t_wait;
+    int     t_release;
+    int     offset;
+    int     waited;
+    int     rounds;
+    longint last_beat;
+    longint limit;
+    string  seen;
+    string  where;
+    p = prim_at(b, s, serial);
+    where = $sformatf("count_wait: bank %0d set %0d against fill replays", b, s);
+
+    for (int k = 0; k < MAX_COUNT; k++)
+      t.push_back(lock(k % 2, 1 + k / 2, p, k % 8));
+    wait_all(t, 3000, "lock of P towards count 63");
+    if (model.get_count(p) != MAX_COUNT)
+      fail($sformatf("%s: P at count %0d", where, model.get_count(p)));
+
+    seen = "";
+    rounds = 0;
+    for (int d = 0; d < 12; d++) begin
+      r = prim_at(b, (s + 1 + d % 7) % SETS, serial + 1 + d);
+      ring.held[r] = 1'b1;
+
+      // six waiters of R take slots 0 to 5, the lock of P slot 6
+      t_r.delete();
+      for (int k = 0; k < 6; k++)
+        t_r.push_back(read(k % 2, 41 + k, r, k));
+      wait_ports();
+      cycles(8);
+      t_wait = lock(0, 50 + d, p, d % 8);
+      wait_ports();
+      cycles(8);
+      for (int k = 6; k < 9; k++)
+        t_r.push_back(read(k % 2, 41 + k, r, k));
+      wait_ports();
+      cycles(8);
+      if (model.ticket_done(t_wait))
+        fail($sformatf("%s: a lock of P returned at count 63", where));
+
+      // release of P against the end of R's fill
+      ring.release_prim(r);
+      waited = 0;
+      while (!first_beat_cycle.exists(r) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!first_beat_cycle.exists(r)) begin
+        fail($sformatf("%s: R was not fetched", where));
+        break;
+      end
+      last_beat = first_beat_cycle[r] + BEATS - 1;
+      while (core_cycle < last_beat + d - 3)
+        @(posedge core_clk);
+      t_release = unlock(d % 2, 1 + d / 2, p, d % 8);
+      rounds++;
+      wait_ticket(t_release, 30, "release of P");
+      if (!model.ticket_done(t_release))
+        break;
+      limit = model.ticket_transfer[t_release] + 100;
+      while (!model.ticket_done(t_wait) && core_cycle < limit)
+        @(posedge core_clk);
+      offset = fill_cycle.exists(r) ? int'(model.ticket_transfer[t_release] - fill_cycle[r]) : -99;
+      wait_all(t_r, 300, "fill waiter of R");
+      if (!model.ticket_done(t_wait)) begin
+        fail($sformatf("%s: a lock of P waiting at count 63 did not return within 100 cycles of a release of P transferred %0d cycles after the last beat of R, while fill waiters of R replayed, where a request that waits for its count proceeds when a release lowers the count",
+                       where, offset));
+        break;
+      end
+      seen = {seen, $sformatf(" %0d:%0d", offset,
+                              int'(model.ticket_return[t_wait] - model.ticket_transfer[t_release]))};
+    end
+    $display("%s: release offset from last beat:lock return after release%s", where, seen);
+
+    // every lock of P released, the waiting locks last
+    t.delete();
+    for (int k = rounds; k < MAX_COUNT; k++)
+      t.push_back(unlock(k % 2, 1 + k / 2, p, k % 8));
+    for (int d = 0; d < rounds; d++)
+      t.push_back(unlock(d % 2, 50 + d, p, d % 8));
+    wait_all(t, 2000, "release");
+    if (model.get_count(p) != 0)
+      fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
+  endtask
+
   task automatic test_count_wait();
     cycle_limit = core_cycle + 30000;
     count_case(2, 5, 31000);
     count_case(0, 0, 31010);
     count_case(5, 3, 31020);
     count_case(7, 7, 31030);
+    count_fill_case(4, 2, 31040);
     check_counters("after count 63 waits");
   endtask
 
