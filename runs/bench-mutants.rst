@@ -11,9 +11,9 @@ Figure                      first draw    now
 ==========================  ============  ============
 mutants, all modules        20 of 30      27 of 30
 mutants, control logic      14 of 20      19 of 20
-lines covered               99.6%         100% (551)
-branches covered            100%          100% (213)
-simulation, all runs        2.8 s         7.8 s
+lines covered               99.6%         100% (554)
+branches covered            100%          100% (219)
+simulation, all runs        2.8 s         11.4 s
 ==========================  ============  ============
 
 Four mutants survive, and the prover left each undecided.
@@ -52,3 +52,29 @@ Number   Mutant                                               Fate
 For mutants 4, 12 and 14 a copy of the bench that hashes every output at every clock edge gave the same hashes in all twelve runs with the mutant on and off.
 For mutant 4, a separate simulation of the ring node alone with its own reading of the mutant gave counter copies one ``reg_clk`` cycle old against three for the unmutated node, both within the interface's allowance, so no port check can tell them apart in a zero-delay simulation.
 That reading of how the tool applies the mutant was not confirmed against the tool's mutated netlist.
+
+Repairs of the arbiter, the count wait and the return network
+-------------------------------------------------------------
+
+The repaired miss arbiter, count-63 waiters and return network were first drawn with the bench's new cases for them (fetch order under a slow ring, a lock at count 63 beside a miss and a lock hit, reads against a fill).
+Both draws then fell below their bar at 25 of 30, and two further cases followed.
+
+========  =====================================================  ==========================================================================
+Draw      Mutant                                                 Fate
+========  =====================================================  ==========================================================================
+top 13    return network lane 1 never granted freely to bank 7   caught by the latency run's hits on both ports in one cycle, for every pair of banks
+bank 1    count waiter in slot 6 not woken while the miss        caught by the locks run's count wait against the replays of another
+          queue's candidate register holds another entry's       primitive's fill (the lock at count 63 did not return after a release)
+          fill waiter
+bank 11   slot 27 not kept out of the count wake while it is     survives; it needs a count waiter in slot 27 in the candidate register as a
+          itself the replay candidate                            release of its entry arrives, which no case builds
+bank 14   ``set_select[7]`` stuck at 1 in the hit detection      survives, as before
+bank 16   ``candidate_valid`` stuck at 1 in the replay take      survives, as before; read as equivalent (it loads the issue register's
+                                                                 replay fields only in cycles whose request is not a replay)
+bank 96   no link written from one queue slot (control draw)     survives, not studied
+bank 104  a valid entry's write on a hit stuck at 1 (control     survives, not studied
+          draw)
+========  =====================================================  ==========================================================================
+
+The last draws gave 27 of 30 and 19 of 20 at the top (before the count-wait case against replays) and 26 of 30 and 18 of 20 for the bank, with line and branch coverage at 100% at both levels (``signoff run --only lock,design,bench,coverage,mutants``).
+The count waiter whose replay would pass the limit after a fill cannot be built from the ports: a new way starts at count 0 and at most 32 waiters and two new requests come before the replays, so the count reaches at most 34, and no bench case covers that path.
