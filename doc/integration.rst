@@ -188,7 +188,7 @@ The only flip-flops outside the chains are those inside the synchronizers.
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz, with the shift budgets of the table under Port budgets.
 In functional mode ``scan_en`` must be low.
 Both modes hold ``scan_en`` constant, so no path from it is timed, and it must be settled before the first clock edge of the mode that it selects.
-The shift setup slack is +870.9 ps at SS and the shift hold slack +28.5 ps at FF in the final report of run ``make-signoff-fourth``, and on the same run the scan shift simulation passed through all 81 chains of the top and the 9 chains of the bank.
+The shift setup slack is +870.9 ps at SS and the shift hold slack +28.5 ps at FF in the final report of run ``make-signoff-fourth``, and on the same run the scan shift simulation passed through all 81 chains of the top and the 9 chains of the bank on their stitched databases.
 
 Power and IR drop
 -----------------

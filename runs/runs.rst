@@ -40,6 +40,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``top-fix-held``            top         routed, fix         +31.5      0.0        +12.8     0         0      458.46 x 352.62 um            make-signoff-third
 ``make-signoff-fourth``     bank        routed, ECO, GDS    +25.1      0.0        +11.3     0         0      85.7 x 137.16 um              make-signoff-fourth
 ``make-signoff-fourth``     top         routed, fix, GDS    +31.5      0.0        +12.8     0         0      458.46 x 352.62 um            make-signoff-fourth
+``make-signoff-fifth``      bank        routed, ECO, GDS    +7.8       0.0        +11.4     0         0      85.7 x 137.16 um              make-signoff-fifth
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ========================  ==============================================================  ===================
@@ -77,4 +78,5 @@ Sign-off run              Verdict                                               
                           PASS, 30 checks; every own check passed
 ``release-1.0``           bank: PASS with ``--release``, 29 checks; top: PASS with        release-1.0
                           ``--release``, 30 checks (the layout of make-signoff-fourth)
+``make-signoff-fifth``    bank: PASS, 28 checks (with ``--record``); top: not reached     make-signoff-fifth
 ========================  ==============================================================  ===================

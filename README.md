@@ -8,10 +8,18 @@ It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top level `pcache` ar
 
 The pictures show the routed bank and the routed top of run `make-signoff-fourth`: two columns of three SRAMs in the bank with the logic channel between them and the port edge at the bottom, and eight banks in two rows at the top with the spine between them and the port column on the east edge.
 
+## Status
+
+The RTL of this commit is not signed off at the top.
+It differs from release 1.0 by four repairs: the miss arbiter keeps round-robin order while the ring holds `prim_req_ready`, a lock waiting at count 63 holds up nothing else in its set, the return network grants a bank from its new `ret_more` output so that a late line loses no second cycle, and the scan shift check reads each level's final database.
+Its `make signoff` (run `make-signoff-fifth`, `runs/make-signoff-fifth.rst`) built the bank to GDS, where `signoff run` gives SIGNOFF PASS (28 checks, setup +7.8 ps at SS, hold +11.4 ps at FF) and the scan shift passes through all 9 chains of the final database, but the bank misses one own target (19 clock trunk segments off their layers), and the top did not get past its ECO stage in that session.
+Both items stand in `signoff/pending`.
+The last layout signed off at both levels is that of release 1.0, and the targets table gives its figures.
+
 ## Targets and results
 
-One `make signoff` from a clean clone of commit `66d92ca`, with an empty build folder, built both levels from RTL to GDS in 3 h 12 min (run `make-signoff-fourth`, `runs/make-signoff-fourth.rst`).
-Both levels give SIGNOFF PASS (bank 29 checks, top 30), the bank also with `--release`, and every own check passed: flat timing in both modes at SS and FF, skew and insertion, scan shift through all 9 + 81 chains, the four-state check after reset, padding, reserved tracks and clock trunk layers at zero at both levels, bank utilization, channel widths and SLVT share.
+One `make signoff` from a clean clone of commit `66d92ca` (release 1.0), with an empty build folder, built both levels from RTL to GDS in 3 h 12 min (run `make-signoff-fourth`, `runs/make-signoff-fourth.rst`).
+Both levels give SIGNOFF PASS (bank 29 checks, top 30), the bank also with `--release`, and every own check passed: flat timing in both modes at SS and FF, skew and insertion, scan shift through all 9 + 81 chains (on the stitched databases, where the check then ran), the four-state check after reset, padding, reserved tracks and clock trunk layers at zero at both levels, bank utilization, channel widths and SLVT share.
 Every figure below is from that run unless its row names another.
 
 | Target | Limit | Measured | Run |
@@ -38,9 +46,8 @@ Every figure below is from that run unless its row names another.
 | Sign-off | SIGNOFF PASS at both levels | bank PASS (29 checks, also with `--release`), top PASS (30 checks) | `make-signoff-fourth` |
 | One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | 3 h 12 min (11,495 s), both levels PASS, every own check passed | `make-signoff-fourth` (`66d92ca`) |
 
-Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run (written by `signoff run --record`).
+Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each level (written by `signoff run --record`, for the bank by run `make-signoff-fifth`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
-No item is open, and `signoff/pending` is empty.
 What rests on estimates is listed in the integration notes (Estimates and open items): the SRAM's typical-only view and empty layout, the sampled DRC windows and the kit's missing LVS deck.
 
 The sign-off command does not time the two levels together, so `make flat-timing` links both final netlists with each level's extracted parasitics and measures slack, skew and insertion over every register and SRAM clock pin.
@@ -81,7 +88,7 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `make test` | the CI sequence: lock, design, bench, coverage and mutants on the RTL, the bank flow to stitched placement with its early sign-off and floorplan check, the top's early sign-off on its netlist, and the check scripts' own cases |
 | `make bank-place`, `make top-place` | one level through placement |
 | `make bank-final-report`, `make bank-gds` | the bank through routing and its hold ECO to its GDS and final reports |
-| `make signoff` | both levels from a clean checkout to GDS (the top routed beside the bank against its global-route views, then repaired against the finished bank's views in its ECO stage), their final reports, `signoff` at both levels (the bank's beside the top's ECO and fix stages) and every own check |
+| `make signoff` | both levels from a clean checkout to GDS (the top routed beside the bank against its global-route views, then repaired against the finished bank's views in its ECO stage), their final reports, `signoff` at both levels (the bank's beside the top's ECO and fix stages) and every own check; `SIGNOFF_RECORD=--record` makes both sign-off runs write `runs/signoff.csv`, after a change that moves the figures |
 | `make top-route`, `make top-eco`, `make top-fix`, `make top-gds` | the top through detailed routing, through its post-route timing repair (repair, then global and detailed routing from scratch), through a last repair whose changed nets alone get new guides, the clock trunks drawn on M6 and M7 and that repair run again around them, and to its GDS |
 | `make flat-timing` | timing, skew and insertion of the two levels together, after the sign-off runs (both modes at SS and FF, side by side) |
 | `make own-checks` | scan shift through every chain of both levels' final databases, with every flop in its stitched place, and the four-state simulation |
