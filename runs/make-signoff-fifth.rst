@@ -6,7 +6,7 @@ Before the sign-off steps began, the clone was moved on to ``b71a1d5``, which ch
 ``SIGNOFF_RECORD`` was set to ``--record`` in the clone's make file, because the repairs move the recorded figures (the bank's synthesized cell count alone fell by 2.2%).
 
 - Started 2026-12-24 19:48:20. The session ended with the top in its ECO stage, and the run was stopped with it, so ``make`` gave no verdict.
-- The bank's sign-off was run by hand at 22:33, as soon as its GDS existed, with the make file's command line and ``-j 8 --out build/signoff/pcache_bank.own``, so that its result did not wait for the top's detailed route. The make ran the same command later beside the top's ECO stage.
+- The bank's sign-off was run by hand at 22:33, as soon as its GDS existed, with the make file's command line and ``-j 8 --out build/signoff/pcache_bank.own``, so that its result did not wait for the top's detailed route. The make ran the same command at ``-j 4`` beside the top's ECO stage and got the same verdict and figures to the last digit.
 - The make's bank final report failed on one own check: 19 clock trunk segments are off their layers.
 - Beside the run, in its first two hours, ran the bench work of the repairs, three mutant draws, the models and a CI dry run, on up to 20 threads of the 15 cores, so the stage times below are up to three times those of ``make-signoff-fourth`` and say nothing of the flow's own speed.
 
