@@ -68,7 +68,8 @@ The 19 segments belong to three clock nets whose trunks the trunk stage left to 
    clock_trunk_segments_off_layer 19
 
 The repaired RTL gives the bank twelve more trunk nets (203 against 191), and the trunk stage found no free via stack above those three buffer pins in two rounds.
-That cause was not studied further in this run.
+Read from the trunk stage's database, each of the three buffers (BUFx12) sits within about 1 um of two to four other clock buffers in the same or the neighbouring rows, for example the buffers of slots 27 and 31 at x 53.2 and 53.4 um in adjacent rows beside those of slots 0 and 3, so the stacks drawn first for the neighbours take the few tracks above them.
+Spreading the clock buffers or changing the drawing order was not tried.
 
 The scan shift simulation on the bank's final database (``scripts/scan_shift.sh pcache_bank``, run by hand with the make file's settings, since a second make must not run in the same tree) passed through all 9 chains (6,048 flip-flops, 167 s simulated) with ``scan_shift_failures 0``.
 Its bad case on the same database (``tests/cases/scan_shift_bypass.tcl``) failed chain 5 alone, one flip-flop short with 629 flip-flops out of their stitched place (``5  core_clk  730  729  non-inverting  inverting  0  629  FAIL``), as the make target requires.
