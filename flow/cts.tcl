@@ -114,6 +114,11 @@ foreach {pin root} $sram_clocks {
     [expr {$nearest_distance / double($dbu)}]]
 }
 
+# The tree's buffers keep 4 sites (0.22 um) on each side from other cells. Two buffers that abut
+# in a row leave room for one via stack between the output of one and the input of the other: on
+# run make-signoff-fifth the trunk stage found no free stack at three such pairs and left three
+# clock nets to the router, and each net drew when it was drawn alone.
+set_placement_padding -instances [get_cells -filter "ref_name == $tree_buffer" *] -left 4 -right 4
 global_connect
 detailed_placement
 estimate_parasitics -placement
