@@ -388,6 +388,7 @@ The port column has three nodes of the H-tree, on the spine's centre line and at
 A clock gate whose registers spread over more than 80 um is copied, one copy for each half of its registers in turn, so that no gate's subtree is much deeper than the others.
 In the bank the tree runs on M5 and M6 down to the leaf buffers, and the SRAM clock pins are sinks of the register tree.
 Clock nets above the leaf buffers stay on these layers except for pin access.
+The bank's tree buffers keep four sites on each side from other cells, so that the via stacks from neighbouring buffers' pins up to M5 each find room.
 ``reg_clk`` follows the same layer rule.
 The target is 420 ps of insertion delay at SS (limit 595 ps) and 60 ps of skew across the hierarchy (limit 100 ps).
 

@@ -41,6 +41,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``make-signoff-fourth``     bank        routed, ECO, GDS    +25.1      0.0        +11.3     0         0      85.7 x 137.16 um              make-signoff-fourth
 ``make-signoff-fourth``     top         routed, fix, GDS    +31.5      0.0        +12.8     0         0      458.46 x 352.62 um            make-signoff-fourth
 ``make-signoff-fifth``      bank        routed, ECO, GDS    +7.8       0.0        +11.4     0         0      85.7 x 137.16 um              make-signoff-fifth
+``bank-trunks-padded``      bank        clock trunks        +17.0      0.0        +12.0     0         n/a    85.7 x 137.16 um              bank-trunks-padded
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ========================  ==============================================================  ===================
