@@ -2,13 +2,13 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] trunk_wires.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
-# Hold repair on the routed bank. The global route stage repairs hold on estimated parasitics,
-# before the clock trunks are drawn; the drawn trunks carry more wire than the router's guides
-# (clknet_2_1_0_u_return_queue.line[3].place_clk: 214 um against 151 um), so the clock arrives at
-# some registers later than that repair saw, and the first clean build with drawn trunks missed
-# hold at FF by 4.7 ps (make-signoff-second). Here hold is repaired on the extracted parasitics
-# of the routed bank; only the new cells move, the nets on their pins get new guides, and every
-# signal net is routed again while the drawn trunks are held.
+# Hold, slew and capacitance repair on the routed bank. The global route stage repairs hold on
+# estimated parasitics, before the clock trunks are drawn; the drawn trunks carry more wire than
+# the router's guides (clknet_2_1_0_u_return_queue.line[3].place_clk: 214 um against 151 um), so
+# the clock arrives at some registers later than that repair saw, and the first clean build with
+# drawn trunks missed hold at FF by 4.7 ps (make-signoff-second). Here hold is repaired on the
+# extracted parasitics of the routed bank; only the new cells move, the nets on their pins get
+# new guides, and every signal net is routed again while the drawn trunks are held.
 read_db $build_dir/11_route.odb
 set block [ord::get_db_block]
 
@@ -41,6 +41,12 @@ report_worst_slack -min -digits 1
 set before [masters $block]
 
 global_route -start_incremental
+
+# Slew and capacitance on the extracted parasitics too: on the bank of make-signoff-sixth the port
+# buffer of fill_rsp_data[108] (BUFx2) drove 34 fF of routed wire to three flops up to 124 um
+# away, 348 ps at the farthest against the 320 ps limit, which the global route stage's repair on
+# estimated wires had passed.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
