@@ -268,5 +268,5 @@ Every timing figure through the SRAMs, among them the latest ``core_clk`` sink a
 
 The sign-off DRC deck ran on a sample of windows (332 of the top's 1,656 and 36 of the bank's 126), and the kit has no LVS deck, so LVS traced the layout's metal and vias to the cells' pins and extracted no devices.
 
-The pending list is empty.
+The pending list was empty at release 1.0.
 Run ``make-signoff-fourth`` built both levels from a clean checkout in 3 h 12 min and gave SIGNOFF PASS at both levels with every own check passing, and these notes describe its layout.

@@ -42,6 +42,8 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``make-signoff-fourth``     top         routed, fix, GDS    +31.5      0.0        +12.8     0         0      458.46 x 352.62 um            make-signoff-fourth
 ``make-signoff-fifth``      bank        routed, ECO, GDS    +7.8       0.0        +11.4     0         0      85.7 x 137.16 um              make-signoff-fifth
 ``bank-trunks-padded``      bank        clock trunks        +17.0      0.0        +12.0     0         n/a    85.7 x 137.16 um              bank-trunks-padded
+``make-signoff-sixth``      bank        routed, ECO, GDS    +9.1       0.0        +8.0      0         0      85.7 x 137.16 um              make-signoff-sixth
+``make-signoff-sixth``      top         detailed route      n/a        n/a        n/a       0         0      458.46 x 352.62 um            make-signoff-sixth
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ========================  ==============================================================  ===================
@@ -80,4 +82,7 @@ Sign-off run              Verdict                                               
 ``release-1.0``           bank: PASS with ``--release``, 29 checks; top: PASS with        release-1.0
                           ``--release``, 30 checks (the layout of make-signoff-fourth)
 ``make-signoff-fifth``    bank: PASS, 28 checks (with ``--record``); top: not reached     make-signoff-fifth
+``make-signoff-sixth``    bank: first ECO FAIL: electrical alone (two pins' slew), 27      make-signoff-sixth
+                          passed; after the ECO stage's slew repair PASS, 28 checks
+                          (with ``--record``); top: not reached
 ========================  ==============================================================  ===================

@@ -12,8 +12,9 @@ The pictures show the routed bank and the routed top of run `make-signoff-fourth
 
 The RTL of this commit is not signed off at the top.
 It differs from release 1.0 by four repairs: the miss arbiter keeps round-robin order while the ring holds `prim_req_ready`, a lock waiting at count 63 holds up nothing else in its set, the return network grants a bank from its new `ret_more` output so that a late line loses no second cycle, and the scan shift check reads each level's final database.
-Its `make signoff` (run `make-signoff-fifth`, `runs/make-signoff-fifth.rst`) built the bank to GDS, where `signoff run` gives SIGNOFF PASS (28 checks, setup +7.8 ps at SS, hold +11.4 ps at FF) and the scan shift passes through all 9 chains of the final database, but the bank misses one own target (19 clock trunk segments off their layers), and the top did not get past its ECO stage in that session.
-Both items stand in `signoff/pending`.
+Its layout flow adds two changes found on the new layout: the bank's tree buffers keep four sites of padding, so that every bank clock trunk is drawn on M5 and M6, and the bank's ECO stage also repairs slew and capacitance on the routed wires.
+Its `make signoff` (run `make-signoff-sixth`, `runs/make-signoff-sixth.rst`) built the bank to GDS, where `signoff run` gives SIGNOFF PASS (28 checks, setup +9.2 ps at SS, hold +7.8 ps at FF) and every own check of the bank passes (0 clock trunk segments off their layers, padding, reserved tracks, SLVT share 6.8%, utilization 60.6%, the scan shift through its 9 chains on the final database), but the top was in its ECO stage when the session ended.
+That item stands in `signoff/pending`.
 The last layout signed off at both levels is that of release 1.0, and the targets table gives its figures.
 
 ## Targets and results
@@ -46,7 +47,7 @@ Every figure below is from that run unless its row names another.
 | Sign-off | SIGNOFF PASS at both levels | bank PASS (29 checks, also with `--release`), top PASS (30 checks) | `make-signoff-fourth` |
 | One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | 3 h 12 min (11,495 s), both levels PASS, every own check passed | `make-signoff-fourth` (`66d92ca`) |
 
-Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each level (written by `signoff run --record`, for the bank by run `make-signoff-fifth`).
+Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each level (written by `signoff run --record`, for the bank by run `make-signoff-sixth`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
 What rests on estimates is listed in the integration notes (Estimates and open items): the SRAM's typical-only view and empty layout, the sampled DRC windows and the kit's missing LVS deck.
 
