@@ -458,7 +458,7 @@ Counters are 32 bits wide, wrap, and count only while their count enable is set.
 
 ``CONTROL``, the counters and the actions live in different clock domains.
 A change of ``CONTROL`` takes effect in the core domain within 8 ``reg_clk`` cycles of the write.
-A counter read returns a value that the core domain held at most 8 ``reg_clk`` cycles earlier.
+A counter read returns a value that the core domain held at most 8 ``reg_clk`` cycles earlier, except that a read entering in the first four cycles after ``reg_ring_in_ready`` rises from a ring reset can return one that it held within 8 ``reg_clk`` cycles of the fall of ``reg_rst_n``.
 
 An action starts when 1 is written to its bit of ``ACTION``.
 The action is performed exactly once, and its busy bit reads 1 until it has been performed and the handshake has returned.

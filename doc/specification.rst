@@ -234,7 +234,7 @@ The top node registers the word on the way in and on the way out, and every bank
 
 ``CONTROL`` crosses into ``core_clk`` through a ``pcache_sync`` that no reset touches.
 The counters cross out by a request and acknowledge that repeat without pause.
-The core side holds the counts, and the register side takes a fresh copy at every completed exchange, so a side that leaves reset picks up current values within a few cycles.
+The core side holds the counts, and the register side takes a fresh copy at every completed exchange, so a side that leaves reset picks up current values within a few cycles; after a ring reset, the first exchange completes about four ``reg_clk`` cycles after ``reg_ring_in_ready`` rises.
 
 Counter clear and invalidate cross as a four-phase request and acknowledge.
 The register side raises the request on a write of 1, lowers it when it sees the acknowledge, and reports busy until the acknowledge has fallen.
