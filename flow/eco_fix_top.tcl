@@ -156,24 +156,38 @@ foreach bterm [$block getBTerms] {
 }
 puts "fix: [llength $port_buffers] port buffers"
 
-# The scan enable reaches the return network's hold registers and west clock gates over long
-# branches on the resistive lower layers, where the slew comes from the wire: on run
-# top-eco-second these pins left detailed routing at up to 340 ps against the 320 ps limit, and
-# the slew repair, which read them over its margin, left them as they were. Every scan-enable
-# pin over 270 ps at either corner gets, with the others of its net over that figure, a buffer
-# of its own halfway between the net's driver and their centroid, which halves the wire that
-# their slew crosses.
-set se_groups [dict create]
-foreach pin [get_pins -hierarchical */SE] {
-  if {[get_property $pin slew_max] > 270.0} {
-    dict lappend se_groups [get_full_name [get_nets -of_objects $pin]] $pin
+# Long resistive wires. Where a net runs far on the lower layers, the slew at its far loads comes
+# from the wire, and the slew repair, which weighs an edited net with placement estimates, leaves
+# it: on run top-eco-second the scan enable reached the return network's hold registers and west
+# clock gates at up to 340 ps against the 320 ps limit, and on run make-signoff-sixth a long-wire
+# buffer (BUFx16f) drove 46 fF over 6.6 kohm of routed wire to two AOI21 inputs in the port
+# column, which reached 405 and 397 ps at sign-off after both of the stage's passes had read them
+# over the limit; on that layout 212 bank inputs, whose view carries no slew limit, met 320 to
+# 594 ps, against the 320 ps limit of the bank's first cell behind each. Every input pin over
+# 270 ps at either corner, the banks' included, off the clock nets and the drawn trunks, gets, with
+# the others of its net over that figure, a buffer of its own halfway between the net's driver and
+# their centroid, which halves the wire that their slew crosses.
+set split_groups [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= 270.0} {
+    continue
   }
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "SIGNAL" || [dict exists $trunk_nets [$db_net getName]]} {
+    continue
+  }
+  dict lappend split_groups [get_full_name $net] $pin
 }
 set dbu [$block getDbUnitsPerMicron]
-set se_splits 0
-foreach {net_name pins} $se_groups {
+set slew_splits 0
+foreach {net_name pins} $split_groups {
   set net [get_nets $net_name]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    puts "fix: $net_name, [llength $pins] of its loads over 270 ps, driven from a port; left as it is"
+    continue
+  }
   set sum_x 0
   set sum_y 0
   foreach pin $pins {
@@ -186,10 +200,10 @@ foreach {net_name pins} $se_groups {
   set y [expr {($y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
   puts [format "fix: %s, %d of its loads over 270 ps, buffer at %.1f %.1f um" $net_name [llength $pins] $x $y]
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net -load_pins $pins -location [list $x $y] \
-    -buffer_name se_split_$se_splits -net_name se_split_${se_splits}_net
-  incr se_splits
+    -buffer_name slew_split_$slew_splits -net_name slew_split_${slew_splits}_net
+  incr slew_splits
 }
-puts "fix: $se_splits scan-enable nets split"
+puts "fix: $slew_splits long-wire nets split"
 
 # Clock slew. The tree builder can leave a register far from the others on its leaf net: on run
 # top-cts-second one register sat about 50 um from the seven others of its net and 85 um from the
