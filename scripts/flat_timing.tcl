@@ -271,6 +271,27 @@ if {[dict exists $figures core_clk]} {
   fail "no core_clk figures"
 }
 
+# Slew across the hierarchy. The top's sign-off reads each bank through its timing view, whose inputs
+# carry no slew limit, and the bank's own sign-off drives its inputs from a BUFx4, so only here does a
+# bank's first cell meet the slew of the top's wire that reaches it. Every pin is judged against its
+# Liberty limit.
+set slew_report [report_text report_check_types -max_slew -violators]
+set slew_pins {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+    lappend slew_pins [list $pin $limit $slew]
+  } elseif {[string match *VIOLATED* $line]} {
+    fail "unparsed line in the slew report: $line"
+  }
+}
+puts "flat_slew_violators [llength $slew_pins]"
+if {[llength $slew_pins]} {
+  set bank_pins [llength [lsearch -all -glob [lmap entry $slew_pins {lindex $entry 0}] *.u_bank/*]]
+  lassign [lindex [lsort -real -decreasing -index 2 $slew_pins] 0] pin limit slew
+  fail [format "%d pins over their slew limit, %d of them inside a bank; worst %s %.1f ps (at most %.1f ps)" \
+          [llength $slew_pins] $bank_pins $pin $slew $limit]
+}
+
 # results
 foreach {key figure} [list flat_setup_wns_ps $setup_wns flat_setup_tns_ps $setup_tns flat_hold_wns_ps $hold_wns \
                         flat_hold_tns_ps $hold_tns] {
