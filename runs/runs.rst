@@ -43,7 +43,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``make-signoff-fifth``      bank        routed, ECO, GDS    +7.8       0.0        +11.4     0         0      85.7 x 137.16 um              make-signoff-fifth
 ``bank-trunks-padded``      bank        clock trunks        +17.0      0.0        +12.0     0         n/a    85.7 x 137.16 um              bank-trunks-padded
 ``make-signoff-sixth``      bank        routed, ECO, GDS    +9.1       0.0        +8.0      0         0      85.7 x 137.16 um              make-signoff-sixth
-``make-signoff-sixth``      top         detailed route      n/a        n/a        n/a       0         0      458.46 x 352.62 um            make-signoff-sixth
+``make-signoff-sixth``      top         routed, fix, GDS    +26.8      0.0        +19.5     0         0      458.46 x 352.62 um            make-signoff-sixth
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ========================  ==============================================================  ===================
@@ -84,5 +84,7 @@ Sign-off run              Verdict                                               
 ``make-signoff-fifth``    bank: PASS, 28 checks (with ``--record``); top: not reached     make-signoff-fifth
 ``make-signoff-sixth``    bank: first ECO FAIL: electrical alone (two pins' slew), 27      make-signoff-sixth
                           passed; after the ECO stage's slew repair PASS, 28 checks
-                          (with ``--record``); top: not reached
+                          (with ``--record``); top, resumed in the next session: FAIL:
+                          electrical alone (two pins' slew on one long wire), 28
+                          passed (with ``--record``); every own check passed
 ========================  ==============================================================  ===================

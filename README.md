@@ -13,8 +13,13 @@ The pictures show the routed bank and the routed top of run `make-signoff-fourth
 The RTL of this commit is not signed off at the top.
 It differs from release 1.0 by four repairs: the miss arbiter keeps round-robin order while the ring holds `prim_req_ready`, a lock waiting at count 63 holds up nothing else in its set, the return network grants a bank from its new `ret_more` output so that a late line loses no second cycle, and the scan shift check reads each level's final database.
 Its layout flow adds two changes found on the new layout: the bank's tree buffers keep four sites of padding, so that every bank clock trunk is drawn on M5 and M6, and the bank's ECO stage also repairs slew and capacitance on the routed wires.
-Its `make signoff` (run `make-signoff-sixth`, `runs/make-signoff-sixth.rst`) built the bank to GDS, where `signoff run` gives SIGNOFF PASS (28 checks, setup +9.2 ps at SS, hold +7.8 ps at FF) and every own check of the bank passes (0 clock trunk segments off their layers, padding, reserved tracks, SLVT share 6.8%, utilization 60.6%, the scan shift through its 9 chains on the final database), but the top was in its ECO stage when the session ended.
-That item stands in `signoff/pending`.
+Its `make signoff` (run `make-signoff-sixth`, `runs/make-signoff-sixth.rst`, resumed in a second session from the top's ECO stage) built both levels to GDS.
+The bank gives SIGNOFF PASS (28 checks, setup +9.2 ps at SS, hold +7.8 ps at FF) and every own check of the bank passes.
+The top gives SIGNOFF FAIL on electrical alone: two AOI21 inputs at the far end of one long routed wire, 405 and 397 ps of slew against the 320 ps limit at SS (the same within 3 ps at TT and FF); its other 28 checks pass (setup +27.0 ps at SS, hold +19.5 ps at FF).
+The own checks pass on that layout but one: the scan shift through all 9 + 81 chains on both levels' final databases, the four-state check after reset, padding, reserved tracks, clock trunk layers (0 segments off their layers at both levels), channels, SLVT share and utilization pass, and flat timing in both modes at SS and FF passes on slack, skew and insertion (setup +10.8 ps, hold +11.1 ps, `core_clk` skew 77.5 ps and insertion up to 554.5 ps at SS).
+Flat timing fails on slew, which it judges since this run: 227 pins over their limit at SS, 225 of them the first cells behind bank inputs, whose view gives the top's sign-off no limit to judge (worst 594.3 ps against 320 ps, a port buffer of bank 0 on `fill_rsp_data[78]`).
+The top's fix stage now splits every such long wire, the banks' inputs included, where it split only the scan enable's; that change has not been laid out yet.
+Both items stand in `signoff/pending`.
 The last layout signed off at both levels is that of release 1.0, and the targets table gives its figures.
 
 ## Targets and results
@@ -47,11 +52,11 @@ Every figure below is from that run unless its row names another.
 | Sign-off | SIGNOFF PASS at both levels | bank PASS (29 checks, also with `--release`), top PASS (30 checks) | `make-signoff-fourth` |
 | One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | 3 h 12 min (11,495 s), both levels PASS, every own check passed | `make-signoff-fourth` (`66d92ca`) |
 
-Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each level (written by `signoff run --record`, for the bank by run `make-signoff-sixth`).
+Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each level (written by `signoff run --record`, for both levels by run `make-signoff-sixth`, whose top sign-off failed on electrical alone).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
 What rests on estimates is listed in the integration notes (Estimates and open items): the SRAM's typical-only view and empty layout, the sampled DRC windows and the kit's missing LVS deck.
 
-The sign-off command does not time the two levels together, so `make flat-timing` links both final netlists with each level's extracted parasitics and measures slack, skew and insertion over every register and SRAM clock pin.
+The sign-off command does not time the two levels together, so `make flat-timing` links both final netlists with each level's extracted parasitics and measures slack, skew and insertion over every register and SRAM clock pin, and slew at every pin against its Liberty limit, the bank's cells behind its inputs included.
 It, the scan shift through every chain, the four-state simulation after reset and the three manufacturability reports are the project's own checks, each seen to fail on a bad input (`make own-check-cases`, `make check-reports`, `make flat-timing-case`).
 
 ## Release 1.0
@@ -91,7 +96,7 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `make bank-final-report`, `make bank-gds` | the bank through routing and its hold ECO to its GDS and final reports |
 | `make signoff` | both levels from a clean checkout to GDS (the top routed beside the bank against its global-route views, then repaired against the finished bank's views in its ECO stage), their final reports, `signoff` at both levels (the bank's beside the top's ECO and fix stages) and every own check; `SIGNOFF_RECORD=--record` makes both sign-off runs write `runs/signoff.csv`, after a change that moves the figures |
 | `make top-route`, `make top-eco`, `make top-fix`, `make top-gds` | the top through detailed routing, through its post-route timing repair (repair, then global and detailed routing from scratch), through a last repair whose changed nets alone get new guides, the clock trunks drawn on M6 and M7 and that repair run again around them, and to its GDS |
-| `make flat-timing` | timing, skew and insertion of the two levels together, after the sign-off runs (both modes at SS and FF, side by side) |
+| `make flat-timing` | timing, skew, insertion and slew of the two levels together, after the sign-off runs (both modes at SS and FF, side by side) |
 | `make own-checks` | scan shift through every chain of both levels' final databases, with every flop in its stitched place, and the four-state simulation |
 | `make own-check-cases` | the own checks on their bad inputs |
 | `make model` | the Murphi models of the protocol and the bank pipeline |
