@@ -270,3 +270,5 @@ The sign-off DRC deck ran on a sample of windows (332 of the top's 1,656 and 36 
 
 The pending list was empty at release 1.0.
 Run ``make-signoff-fourth`` built both levels from a clean checkout in 3 h 12 min and gave SIGNOFF PASS at both levels with every own check passing, and these notes describe its layout.
+Neither the sign-off nor flat timing at release 1.0 judged the slew at the first cell behind each bank input, since the bank's view gives its inputs no slew limit; release 1.0's layout has not been checked for it since.
+On the later layout of run ``make-signoff-sixth``, flat timing with that judgement found 225 such pins over the 320 ps limit at SS (up to 594.3 ps), so a chip team taking release 1.0 should run ``make flat-timing`` of the current tree on its databases.
