@@ -213,6 +213,7 @@ After the run, flat timing was given a judgement of slew at every pin against it
    fail: 64 pins over their slew limit, 62 of them inside a bank; worst g_bank[0].u_bank/input2476/A 530.8 ps (at most 320.0 ps)
    (shift at SS and FF: the same)
 
+Its bad case (``make flat-timing-case``, 10:36 to 10:43) still fails as it must, on the late bank's ``core_clk`` skew to ``g_bank[3]`` (233.7 ps), now with 4 failures.
 The pins inside the banks are the first cells behind bank inputs, on top wires that the top's sign-off does not judge, since the bank's view gives its inputs no slew limit; the two others are the sign-off's two AOI21 inputs.
 On the same database, a probe of the fix stage's wider long-wire split (the selection alone, no edit) picks 229 nets with 351 input pins over 270 ps at either corner, among them 212 bank inputs over 320 ps (up to 593.6 ps, ``fill_rsp_data[78]`` of bank 0) and both failing AOI21 inputs.
 
