@@ -44,6 +44,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``bank-trunks-padded``      bank        clock trunks        +17.0      0.0        +12.0     0         n/a    85.7 x 137.16 um              bank-trunks-padded
 ``make-signoff-sixth``      bank        routed, ECO, GDS    +9.1       0.0        +8.0      0         0      85.7 x 137.16 um              make-signoff-sixth
 ``make-signoff-sixth``      top         routed, fix, GDS    +26.8      0.0        +19.5     0         0      458.46 x 352.62 um            make-signoff-sixth
+``top-fix-sixth``           top         routed, fix, GDS    +25.9      0.0        +19.2     0         0      458.46 x 352.62 um            top-fix-sixth
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ========================  ==============================================================  ===================
@@ -87,4 +88,7 @@ Sign-off run              Verdict                                               
                           (with ``--record``); top, resumed in the next session: FAIL:
                           electrical alone (two pins' slew on one long wire), 28
                           passed (with ``--record``); every own check passed
+``top-fix-sixth``         top: PASS, 29 checks (with ``--record``), on the bank of         top-fix-sixth
+                          ``make-signoff-sixth``; every own check passed, flat timing's
+                          slew judgement among them
 ========================  ==============================================================  ===================

@@ -1,19 +1,19 @@
 name,figure,value
 pcache,bench_hit_latency_cycles,8
 pcache,bench_return_gbps,768
-pcache,cell_area_um2,4642.68
+pcache,cell_area_um2,4687.79
 pcache,core_area_um2,161415
 pcache,die_area_um2,161662
 pcache,excepted_endpoints,412
 pcache,exceptions,14
-pcache,hold_slack_ns,0.019513
+pcache,hold_slack_ns,0.019245
 pcache,max_delays_ns,1
 pcache,period_ns,1
-pcache,power_mw,351.645
-pcache,setup_slack_ns,0.026969
+pcache,power_mw,351.683
+pcache,setup_slack_ns,0.025813
 pcache,synth_cells,17684
 pcache,timed_endpoints,23790
-pcache,wire_length_um,1.09396e+06
+pcache,wire_length_um,1.09831e+06
 pcache_bank,bench_hit_latency_cycles,8
 pcache_bank,bench_return_gbps,768
 pcache_bank,cell_area_um2,4541.42
