@@ -272,3 +272,4 @@ The pending list was empty at release 1.0.
 Run ``make-signoff-fourth`` built both levels from a clean checkout in 3 h 12 min and gave SIGNOFF PASS at both levels with every own check passing, and these notes describe its layout.
 Neither the sign-off nor flat timing at release 1.0 judged the slew at the first cell behind each bank input, since the bank's view gives its inputs no slew limit; release 1.0's layout has not been checked for it since.
 On the later layout of run ``make-signoff-sixth``, flat timing with that judgement found 225 such pins over the 320 ps limit at SS (up to 594.3 ps), so a chip team taking release 1.0 should run ``make flat-timing`` of the current tree on its databases.
+The top's fix stage now splits such wires, and on the layout of run ``top-fix-sixth`` (the top built again from that stage on the bank of ``make-signoff-sixth``) flat timing found no pin over its slew limit in either mode or corner; that layout has not been released, and ``make views`` has not been run on it.

@@ -184,7 +184,7 @@ Both pins are loads of one net, ``net12854``: a long-wire buffer (``wire12854``,
 The slew is nearly the same at SS, TT and FF, so it comes from the wire and not from the driver.
 Both passes of the fix stage read these pins over the limit on their extracted parasitics before their slew repair (429.7 and 422.3 ps in the first, 391.0 and 384.1 ps in the second, there on ``_22313_/A2``), and the repair, which weighs an edited net with placement estimates, reported none left.
 The final report lists the same two pins in its electrical report (``final_func_electrical.rpt``), which its summary does not judge.
-The fix stage's own split of long wires served only the scan-enable pins; it now serves every input pin off the clock nets and drawn trunks, which a probe on this final database picks out as given in the README's status; that change has not yet been laid out.
+The fix stage's own split of long wires served only the scan-enable pins; it now serves every input pin off the clock nets and drawn trunks, which a probe on this final database picks out as given below; run ``top-fix-sixth`` built the top again from the fix stage with that change.
 
 Own checks (``make -k -j4 ... own-checks own-check-cases``): the four-state check after reset 0 failures (its bad case 3,682); the scan shift through the bank's 9 chains from its final database (6,048 flip-flops, 141 s simulated) and through the top's 81 chains from the top's final database (52,898 flip-flops, 1,478 s simulated), 0 failures; the bank's bad case fails chain 5 alone and the top's bad case chain 76 alone (two flip-flops out of place), each ``scan_shift_failures 1``.
 The top's final report gives padding 0, reserved track offenders 0, clock trunk segments off layer 0, SLVT failures 0 and channel failures 0.
@@ -223,4 +223,4 @@ What was not run
 ----------------
 
 The make's bank sign-off was not run a second time in the resumed part (see above), and ``make views`` was not run on this layout.
-The fix stage's wider long-wire split and the flat slew judgement were written after this run; the split has not been run on a layout.
+The fix stage's wider long-wire split and the flat slew judgement were written after this run; the split was first run on a layout in ``top-fix-sixth``, which rebuilt this run's top from its fix stage.

@@ -4,55 +4,53 @@ worsted-pcache is the pixel-launch parameter cache of one GPU shader engine.
 It takes two attribute requests per cycle from the wave launcher, keeps locked primitives in eight hardened banks of six 256x64 SRAMs each, fetches missing primitives over the primitive ring, and returns two 384-bit attribute lines per cycle to the interpolators.
 It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top level `pcache` around eight copies of the bank `pcache_bank`.
 
-<img src="runs/images/bank-routed-signoff-fourth.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-signoff-fourth.png" width="400" alt="routed top">
+<img src="runs/images/bank-routed-signoff-sixth.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-fix-sixth.png" width="400" alt="routed top">
 
-The pictures show the routed bank and the routed top of run `make-signoff-fourth`: two columns of three SRAMs in the bank with the logic channel between them and the port edge at the bottom, and eight banks in two rows at the top with the spine between them and the port column on the east edge.
+The pictures show the routed bank of run `make-signoff-sixth` and the routed top of run `top-fix-sixth`: two columns of three SRAMs in the bank with the logic channel between them and the port edge at the bottom, and eight banks in two rows at the top with the spine between them and the port column on the east edge.
 
 ## Status
 
-The RTL of this commit is not signed off at the top.
-It differs from release 1.0 by four repairs: the miss arbiter keeps round-robin order while the ring holds `prim_req_ready`, a lock waiting at count 63 holds up nothing else in its set, the return network grants a bank from its new `ret_more` output so that a late line loses no second cycle, and the scan shift check reads each level's final database.
-Its layout flow adds two changes found on the new layout: the bank's tree buffers keep four sites of padding, so that every bank clock trunk is drawn on M5 and M6, and the bank's ECO stage also repairs slew and capacitance on the routed wires.
-Its `make signoff` (run `make-signoff-sixth`, `runs/make-signoff-sixth.rst`, resumed in a second session from the top's ECO stage) built both levels to GDS.
-The bank gives SIGNOFF PASS (28 checks, setup +9.2 ps at SS, hold +7.8 ps at FF) and every own check of the bank passes.
-The top gives SIGNOFF FAIL on electrical alone: two AOI21 inputs at the far end of one long routed wire, 405 and 397 ps of slew against the 320 ps limit at SS (the same within 3 ps at TT and FF); its other 28 checks pass (setup +27.0 ps at SS, hold +19.5 ps at FF).
-The own checks pass on that layout but one: the scan shift through all 9 + 81 chains on both levels' final databases, the four-state check after reset, padding, reserved tracks, clock trunk layers (0 segments off their layers at both levels), channels, SLVT share and utilization pass, and flat timing in both modes at SS and FF passes on slack, skew and insertion (setup +10.8 ps, hold +11.1 ps, `core_clk` skew 77.5 ps and insertion up to 554.5 ps at SS).
-Flat timing fails on slew, which it judges since this run: 227 pins over their limit at SS, 225 of them the first cells behind bank inputs, whose view gives the top's sign-off no limit to judge (worst 594.3 ps against 320 ps, a port buffer of bank 0 on `fill_rsp_data[78]`).
-The top's fix stage now splits every such long wire, the banks' inputs included, where it split only the scan enable's; that change has not been laid out yet.
-Both items stand in `signoff/pending`.
-The last layout signed off at both levels is that of release 1.0, and the targets table gives its figures.
+Both levels of this commit give SIGNOFF PASS on its layout, and every own check passes there.
+The RTL differs from release 1.0 by four repairs: the miss arbiter keeps round-robin order while the ring holds `prim_req_ready`, a lock waiting at count 63 holds up nothing else in its set, the return network grants a bank from its new `ret_more` output so that a late line loses no second cycle, and the scan shift check reads each level's final database.
+Its layout flow adds three changes found on the new layouts: the bank's tree buffers keep four sites of padding, so that every bank clock trunk is drawn on M5 and M6; the bank's ECO stage also repairs slew and capacitance on the routed wires; and the top's fix stage splits every long wire with an input pin over 270 ps of slew on extracted parasitics, the banks' inputs included, where it split only the scan enable's.
+The bank's layout is that of run `make-signoff-sixth` (`runs/make-signoff-sixth.rst`), and the top's that of run `top-fix-sixth` (`runs/top-fix-sixth.rst`), which built the top again from its fix stage in the same build folder once the split had changed.
+The bank gives SIGNOFF PASS with 28 checks (setup +9.2 ps at SS, hold +7.8 ps at FF) and the top with 29 (setup +25.8 ps at SS, hold +19.2 ps at FF), both with `--record`.
+The own checks pass on that layout: the scan shift through all 9 + 81 chains on both levels' final databases, the four-state check after reset, padding, reserved tracks, clock trunk layers (0 segments off their layers at both levels), channels, SLVT share and utilization, and flat timing in both modes at SS and FF (setup +30.4 ps, hold +11.1 ps, `core_clk` skew 78.7 ps, insertion up to 555.2 ps and 0 pins over their slew limit).
+No single `make signoff` from a clean clone built this layout: it came from one build folder in parts over three sessions, each part a `make` that rebuilt the stages whose inputs' content had changed, and the last `make top-gds` at this commit's flow rebuilt nothing before the top's fix stage.
+A clean run takes more than one session on this machine (about 8 h 27 min of make wall time to the top's sign-off for `make-signoff-sixth`), so it stands in `signoff/pending`.
+`make views` and `signoff run --release` have not been run on this layout; the last release is release 1.0.
 
 ## Targets and results
 
-One `make signoff` from a clean clone of commit `66d92ca` (release 1.0), with an empty build folder, built both levels from RTL to GDS in 3 h 12 min (run `make-signoff-fourth`, `runs/make-signoff-fourth.rst`).
-Both levels give SIGNOFF PASS (bank 29 checks, top 30), the bank also with `--release`, and every own check passed: flat timing in both modes at SS and FF, skew and insertion, scan shift through all 9 + 81 chains (on the stitched databases, where the check then ran), the four-state check after reset, padding, reserved tracks and clock trunk layers at zero at both levels, bank utilization, channel widths and SLVT share.
-Every figure below is from that run unless its row names another.
+Every figure below is from the layout of this commit, the bank of run `make-signoff-sixth` and the top of run `top-fix-sixth`, unless its row names another run.
+Release 1.0's figures (run `make-signoff-fourth`, one clean `make signoff` of commit `66d92ca` in 3 h 12 min) are in `runs/make-signoff-fourth.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency, uncontended | at most 9 cycles | 8 cycles | sign-off bench of `make-signoff-fourth` (`+test=latency`) |
-| Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | sign-off bench of `make-signoff-fourth` (`+test=workload`) |
-| Bank setup slack, routed | 0 ps | +24.7 ps func SS (sign-off; final report +25.1 ps), +877.7 ps shift SS | `make-signoff-fourth` |
-| Bank hold slack, routed | 0 ps | +11.3 ps at FF, +27.8 ps at SS (sign-off) | `make-signoff-fourth` |
-| Top setup slack, routed | 0 ps | +33.2 ps func SS through the bank's views (sign-off; final report +31.5 ps), +28.4 ps flat across the hierarchy; shift +852.8 ps (sign-off) | `make-signoff-fourth` |
-| Top hold slack, routed | 0 ps | +12.8 ps at FF, +29.5 ps at SS through the bank's views (sign-off); +11.3 ps at FF and +29.5 ps at SS flat | `make-signoff-fourth` |
-| Bank utilization at RTL freeze | 52% | 52.0% placed at the freeze (from `bank-route-second`'s cell area); 59.8% routed | `bank-route-second`, `make-signoff-fourth` |
-| Channels between banks | at most 12 um | 11.84 um, 0 channels over the limit | `make-signoff-fourth` |
-| SLVT share | at most 28% | 5.7% bank, 0.6% top | `make-signoff-fourth` |
-| Core clock skew across the hierarchy | at most 100 ps | 68.5 ps at SS, 53.5 ps at FF, flat over 51,144 sinks | `make-signoff-fourth` |
-| Core clock insertion across the hierarchy | at most 595 ps at SS | 547.8 ps flat (latest sink, an SRAM clock pin in bank 7) | `make-signoff-fourth` |
-| Static IR drop | 0.8% bank, 1.2% top | 0.547% bank (3.83 mV); 0.649% top (VDD, 4.54 mV) | `make-signoff-fourth` |
-| Padding violations | 0 | 0 bank, 0 top | `make-signoff-fourth` |
-| Reserved M7 track offenders | 0 | 0 bank, 0 top | `make-signoff-fourth` |
-| Clock trunk segments off their layers | 0 | 0 bank (240 trunk nets on M5 and M6), 0 top (on M6 and M7) | `make-signoff-fourth` |
-| Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off of `make-signoff-fourth` |
-| Mutants caught, bank draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off of `make-signoff-fourth` |
-| Line and branch coverage | 90% | 100%, 100% | sign-off of `make-signoff-fourth` |
-| Bank count and size | 8 banks; about 22,000 cells a bank, 13,000 at the top and 190,000 placed in all (estimates) | 8 banks: 23,622 cells a bank and 17,646 at the top synthesized (`make-signoff-fourth`), 206,066 placed in all (seven banks would give 182,996); kept at eight because the requirements fix 48 SRAMs, eight partitions in two rows of four and an eight-way hash | `make-signoff-fourth`; placed count from `make-signoff-first`, `top-fix-fifth` |
-| Sign-off | SIGNOFF PASS at both levels | bank PASS (29 checks, also with `--release`), top PASS (30 checks) | `make-signoff-fourth` |
-| One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | 3 h 12 min (11,495 s), both levels PASS, every own check passed | `make-signoff-fourth` (`66d92ca`) |
+| Hit latency, uncontended | at most 9 cycles | 8 cycles | sign-off bench of `top-fix-sixth` (`+test=latency`) |
+| Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | sign-off bench of `top-fix-sixth` (`+test=workload`) |
+| Bank setup slack, routed | 0 ps | +9.2 ps func SS (sign-off; final report +9.1 ps), +879.4 ps shift SS | `make-signoff-sixth` |
+| Bank hold slack, routed | 0 ps | +7.8 ps at FF, +22.5 ps at SS (sign-off) | `make-signoff-sixth` |
+| Top setup slack, routed | 0 ps | +25.8 ps func SS through the bank's views (sign-off; final report +25.9 ps), +30.4 ps flat across the hierarchy; shift +869.7 ps (sign-off) | `top-fix-sixth` |
+| Top hold slack, routed | 0 ps | +19.2 ps at FF, +30.3 ps at SS through the bank's views (sign-off); +11.1 ps at FF and +28.0 ps at SS flat | `top-fix-sixth` |
+| Bank utilization at RTL freeze | 52% | 52.0% placed at the freeze (from `bank-route-second`'s cell area); 60.6% routed | `bank-route-second`, `make-signoff-sixth` |
+| Channels between banks | at most 12 um | 11.84 um, 0 channels over the limit | `top-fix-sixth` |
+| SLVT share | at most 28% | 6.8% bank, 1.0% top | `make-signoff-sixth`, `top-fix-sixth` |
+| Core clock skew across the hierarchy | at most 100 ps | 78.7 ps at SS, 64.6 ps at FF, flat over 51,128 sinks | `top-fix-sixth` |
+| Core clock insertion across the hierarchy | at most 595 ps at SS | 555.2 ps flat (latest sink, a top register of the return network) | `top-fix-sixth` |
+| Slew across the hierarchy | each pin's Liberty limit | 0 pins over, flat in both modes at SS and FF | `top-fix-sixth` |
+| Static IR drop | 0.8% bank, 1.2% top | 0.430% bank (3.01 mV); 0.652% top (VDD, 4.56 mV) | `make-signoff-sixth`, `top-fix-sixth` |
+| Padding violations | 0 | 0 bank, 0 top | `make-signoff-sixth`, `top-fix-sixth` |
+| Reserved M7 track offenders | 0 | 0 bank, 0 top | `make-signoff-sixth`, `top-fix-sixth` |
+| Clock trunk segments off their layers | 0 | 0 bank (252 trunk nets on M5 and M6), 0 top (410 on M6 and M7) | `make-signoff-sixth`, `top-fix-sixth` |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off of `top-fix-sixth` |
+| Mutants caught, bank draw | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off of `make-signoff-sixth` |
+| Line and branch coverage | 90% | 100%, 100% | sign-offs of `make-signoff-sixth` and `top-fix-sixth` |
+| Bank count and size | 8 banks; about 22,000 cells a bank, 13,000 at the top and 190,000 placed in all (estimates) | 8 banks: 23,100 cells a bank and 17,684 at the top synthesized, 27,394 a bank and 29,330 at the top after routing; 206,066 placed in all at `make-signoff-first` (seven banks would give 182,996); kept at eight because the requirements fix 48 SRAMs, eight partitions in two rows of four and an eight-way hash | `make-signoff-sixth`, `top-fix-sixth`; placed count from `make-signoff-first`, `top-fix-fifth` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS (28 checks), top PASS (29 checks) | `make-signoff-sixth`, `top-fix-sixth` |
+| One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | not run for this commit (pending); release 1.0: 3 h 12 min (11,495 s), both levels PASS, every own check passed | `make-signoff-fourth` (`66d92ca`) |
 
-Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each level (written by `signoff run --record`, for both levels by run `make-signoff-sixth`, whose top sign-off failed on electrical alone).
+Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each level (written by `signoff run --record`: the bank's by run `make-signoff-sixth`, the top's by run `top-fix-sixth`).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
 What rests on estimates is listed in the integration notes (Estimates and open items): the SRAM's typical-only view and empty layout, the sampled DRC windows and the kit's missing LVS deck.
 
