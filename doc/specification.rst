@@ -149,7 +149,7 @@ release that misses, finds its entry pending or pending-sent, or finds count zer
 hit on a valid entry, set has no victim waiter                                     SRAM read, count raised by a lock or lowered by a release
 plain read or release that hits, set has victim waiters                            as above
 lock that hits, set has victim waiters                                             parks as a victim waiter at the tail of its set's FIFO, and does not protect its entry
-lock that would raise a count above 63, set has no victim waiter                   parks as a count waiter of that entry
+lock that would raise a count above 63, set has no victim waiter                   parks as a count waiter of that entry, behind its other count waiters
 hit on a pending or pending-sent entry                                             parks as a fill waiter of that entry
 miss, set has victim waiters                                                       parks as a victim waiter
 miss with a victim                                                                 the way becomes pending with the new tag and count zero, a fill request is queued, and the request parks as a fill waiter
@@ -170,9 +170,18 @@ Victim waiters are linked into one FIFO per set, so eight FIFOs share the 32 ent
 Launcher rule 1 (the interface specification, section Launcher rules) keeps the number of parked requests at 32 or fewer, and releases never park, so the queue cannot overflow.
 
 A fill waiter becomes ready when its entry turns valid, whatever its age.
-A count waiter becomes ready with every release that lowers its entry's count, and it then replays as a fill waiter does.
-A fill waiter or count waiter whose replay would raise the count above 63 stays in its slot as a count waiter of the entry.
+A fill waiter whose replay would raise the count above 63 stays in its slot as a count waiter of the entry.
 A victim waiter that retries as the head of its FIFO and finds count 63 becomes a count waiter and leaves the FIFO, so the next waiter of the set retries at once.
+
+The count waiters of one entry proceed in the order in which they became count waiters.
+They are linked in arrival order through the slots' link fields, which victim waiters use for their FIFOs, and a new count waiter is linked behind the last.
+A release that lowers the entry's count makes only the first count waiter ready, and it then replays as a fill waiter does.
+When that replay takes the count and leaves it below 63, the next count waiter becomes the first and is made ready in the same cycle.
+A count waiter whose replay finds count 63 again, because a new request took the count first, keeps its slot and its place.
+A new lock that becomes a count waiter reached the bank after every count waiter of its entry, and so did a victim waiter, because while it waited in the FIFO every lock of its set that hit parked behind it.
+A fill waiter is not expected to find count 63, because its entry turns valid at count zero and its fill waiters replay ahead of new requests.
+Count waiters therefore proceed in the order that their requests reached the bank.
+
 A set is marked changed by every tag-stage write to it and by an invalidate.
 Only the head of a set's FIFO retries, and only after its set has been marked changed since its last try.
 A retry that fails leaves the waiter at the head and clears the mark, so a younger waiter never retries before an older one of its set has left.

@@ -70,10 +70,12 @@ module pcache_bank (
   logic        park;
   logic        park_victim;
   logic [1:0]  park_way;
+  logic        park_count;
   logic [7:0]  set_event;
   logic        fill_done;
   logic [4:0]  fill_done_entry;
-  logic [3:0]  count_lowered;
+  logic        count_lowered;
+  logic        count_left;
 
   logic         fill_valid;
   logic [4:0]   fill_entry;
@@ -161,10 +163,12 @@ module pcache_bank (
     .park(park),
     .park_victim(park_victim),
     .park_way(park_way),
+    .park_count(park_count),
     .set_event(set_event),
     .fill_done(fill_done),
     .fill_done_entry(fill_done_entry),
     .count_lowered(count_lowered),
+    .count_left(count_left),
     .fill_valid(fill_valid),
     .fill_entry(fill_entry),
     .fill_slot(fill_slot),
@@ -201,10 +205,12 @@ module pcache_bank (
     .park(park),
     .park_victim(park_victim),
     .park_way(park_way),
+    .park_count(park_count),
     .set_event(set_event),
     .fill_done(fill_done),
     .fill_done_entry(fill_done_entry),
     .count_lowered(count_lowered),
+    .count_left(count_left),
     .issue_set_select(issue_set_select),
     .candidate_take(candidate_take),
     .candidate_valid(candidate_valid),

@@ -11,10 +11,12 @@ module pcache_miss_queue (
   input  logic        park,
   input  logic        park_victim,
   input  logic [1:0]  park_way,
+  input  logic        park_count,
   input  logic [7:0]  set_event,
   input  logic        fill_done,
   input  logic [4:0]  fill_done_entry,
-  input  logic [3:0]  count_lowered,
+  input  logic        count_lowered,
+  input  logic        count_left,
   input  logic        candidate_take,
   output logic        candidate_valid,
   output logic        candidate_victim,
@@ -60,6 +62,10 @@ module pcache_miss_queue (
   logic [31:0][1:0] slot_way;
   logic [31:0]      slot_ready;
   logic [31:0][4:0] slot_next;
+  logic [31:0]      slot_count;
+  logic [31:0]      count_head;
+  logic [31:0]      count_tail;
+  logic [31:0]      same_entry;
 
   logic [7:0]       set_changed;
   logic [7:0][4:0]  set_head;
@@ -77,6 +83,9 @@ module pcache_miss_queue (
   logic [4:0]  append_tail;
   logic        head_remove;
   logic [4:0]  next_head;
+  logic        count_join;
+  logic [4:0]  join_slot;
+  logic        count_leave;
 
   logic        any_fill;
   logic [4:0]  fill_select;
@@ -102,21 +111,34 @@ module pcache_miss_queue (
   assign head_remove = replay_take & issue_victim & ~(park & park_victim);
   assign next_head = slot_next[issue_index];
 
+  // count waiters of one entry proceed in the order that they joined. they are
+  // linked in the field that victim waiters use, the last pointing to itself.
+  // only the first is made ready by a release, and the first leaving with the
+  // count still below 63 readies the next.
+  assign count_join = take & park & park_count & (~issue_replay | ~slot_count[issue_index]);
+  assign join_slot = replay_take ? issue_index : free_slot;
+  assign count_leave = replay_take & ~park & slot_count[issue_index];
+
   // slot state
   for (genvar x = 0; x < 32; x++) begin : slot
     logic     new_here;
     logic     replay_here;
     logic     payload_clk;
     logic     count_wait;
+    logic     join_here;
+    logic     next_here;
     request_t stored;
 
     assign new_here = new_park & (free_slot == 5'(x));
     assign replay_here = replay_take & (issue_index == 5'(x));
 
-    // a waiter of a valid entry waits for its count, and every release of that
-    // entry makes it ready. the candidate register is left out, because its
-    // replay reaches the tag stage after the release.
-    assign count_wait = slot_valid[x] & ~slot_victim[x] & ~slot_ready[x] & (payload[x].set == issue_set)
+    // the candidate register is left out, because its replay reaches the tag
+    // stage after the release
+    assign same_entry[x] = slot_valid[x] & slot_count[x] & (payload[x].set == issue_set) & (slot_way[x] == park_way);
+    assign count_tail[x] = same_entry[x] & (slot_next[x] == 5'(x));
+    assign join_here = count_join & (join_slot == 5'(x));
+    assign next_here = count_leave & (next_head == 5'(x)) & (next_head != issue_index);
+    assign count_wait = same_entry[x] & ~slot_ready[x]
                       & ~(candidate_valid & ~candidate_victim & (candidate_index == 5'(x)));
 
     always_ff @(posedge clk) begin
@@ -130,7 +152,8 @@ module pcache_miss_queue (
           slot_valid[x] <= 1'b0;
         end
         if ((fill_done & slot_valid[x] & ~slot_victim[x] & ({slot_way[x], payload[x].set} == fill_done_entry))
-            | (count_wait & count_lowered[slot_way[x]])) begin
+            | (count_wait & count_lowered & count_head[x])
+            | (next_here & count_left)) begin
           slot_ready[x] <= 1'b1;
         end else if (load & any_fill & (fill_select == 5'(x))) begin
           slot_ready[x] <= 1'b0;
@@ -142,9 +165,17 @@ module pcache_miss_queue (
       if (new_here | (replay_here & park)) begin
         slot_victim[x] <= park_victim;
         slot_way[x] <= park_way;
+        slot_count[x] <= park_count;
       end
-      if (append_link & (append_tail == 5'(x))) begin
-        slot_next[x] <= append_slot;
+      if ((append_link & (append_tail == 5'(x))) | (count_join & count_tail[x])) begin
+        slot_next[x] <= join_slot;
+      end else if (join_here) begin
+        slot_next[x] <= 5'(x);
+      end
+      if (join_here) begin
+        count_head[x] <= ~|count_tail;
+      end else if (next_here) begin
+        count_head[x] <= 1'b1;
       end
     end
 

@@ -25,10 +25,12 @@ module pcache_tag_stage (
   output logic              park,
   output logic              park_victim,
   output logic [1:0]        park_way,
+  output logic              park_count,
   output logic [7:0]        set_event,
   output logic              fill_done,
   output logic [4:0]        fill_done_entry,
-  output logic [3:0]        count_lowered,
+  output logic              count_lowered,
+  output logic              count_left,
   input  logic              fill_valid,
   input  logic [4:0]        fill_entry,
   input  logic [2:0]        fill_slot,
@@ -332,6 +334,7 @@ module pcache_tag_stage (
   assign park_victim = (lock_only & hit_valid & waiting_block) | (miss & ~allocate);
   assign park = take & ~access;
   assign park_way = allocate ? victim_index : hit_index;
+  assign park_count = hit_valid & ~park_victim;
   assign new_take = take & ~issue_replay;
   assign return_reserve = take & access;
 
@@ -425,7 +428,15 @@ module pcache_tag_stage (
 
   assign fill_done = fill_valid & fill_last;
   assign fill_done_entry = fill_entry;
-  assign count_lowered = {4{take & release_only}} & way_hit_valid & ~way_count_zero;
+  assign count_lowered = take & release_ok;
+
+  // a lock that takes its entry below 62 leaves room for the next count waiter
+  always_comb begin
+    count_left = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      count_left = count_left | (way_hit_valid[w] & (way_count[w] < 6'd62));
+    end
+  end
 
   // sram stage
   always_ff @(posedge clk) begin
