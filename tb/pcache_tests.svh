@@ -2019,13 +2019,196 @@
       fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
   endtask
 
+  // P held at count 63 by launched waves 0 to 31 and a number of locks of P waiting for the count; then a stream
+  // of new waves, each sending two locks of P one a step, while a launched wave releases one lock of P 10 to 40
+  // cycles after each new lock. Every lock that waited when the stream began must return while the stream runs.
+  task automatic count_stream_case(int b, int s, int serial, int waiters, int steps);
+    prim_t  p;
+    int     t[$];
+    int     t_wait[$];
+    int     pending[$];
+    int     pending_wave[$];
+    int     holders[$];
+    int     wave_plan[64];
+    int     wave_sent[64];
+    int     wave_back[64];
+    int     back_after[$];
+    int     ticket;
+    int     wave;
+    int     stream_wave;
+    int     step;
+    int     releases;
+    int     later_back;
+    int     passed;
+    int     left;
+    int     waited;
+    int     still;
+    bit     streaming;
+    bit     stopped;
+    int     stream_releases;
+    longint started;
+    longint stream_cycles;
+    string  seen;
+    string  names;
+    string  where;
+    p = prim_at(b, s, serial);
+    where = $sformatf("count_wait: bank %0d set %0d, %0d locks waiting at count 63 against a stream of locks", b, s,
+                      waiters);
+    foreach (wave_plan[w]) begin
+      wave_plan[w] = 0;
+      wave_sent[w] = 0;
+      wave_back[w] = 0;
+    end
+
+    // 63 locks from waves 0 to 31, two each and one for wave 31
+    for (int k = 0; k < MAX_COUNT; k++)
+      t.push_back(lock(k % 2, k / 2, p, k % 8));
+    wait_all(t, 3000, "lock of P towards count 63");
+    if (model.get_count(p) != MAX_COUNT)
+      fail($sformatf("%s: P at count %0d", where, model.get_count(p)));
+    for (int k = 0; k < MAX_COUNT; k++)
+      holders.push_back(k / 2);
+
+    // the waiting locks, one wave each, five cycles apart
+    for (int i = 0; i < waiters; i++) begin
+      wave = 32 + i;
+      ticket = lock(i % 2, wave, p, i % 8);
+      t_wait.push_back(ticket);
+      back_after.push_back(-1);
+      pending.push_back(ticket);
+      pending_wave.push_back(wave);
+      wave_plan[wave] = 1;
+      wave_sent[wave] = 1;
+      wait_ports();
+      cycles(4);
+    end
+    cycles(60);
+    foreach (t_wait[i])
+      if (model.ticket_done(t_wait[i]))
+        fail($sformatf("%s: a lock of P returned at count 63", where));
+
+    // a release a step; from the second step on, a new lock just after the last lock returned and the release
+    // 10 to 40 cycles after it; once the stream stops, releases alone until no lock of P waits
+    started = core_cycle;
+    stream_wave = -1;
+    step = 0;
+    releases = 0;
+    later_back = 0;
+    passed = 0;
+    stopped = 1'b0;
+    while (step < steps || pending.size() > 0) begin
+      streaming = step > 0 && (step < steps || (stream_wave >= 0 && wave_sent[stream_wave] < wave_plan[stream_wave]));
+      if (step > 0 && !streaming && !stopped) begin
+        stopped = 1'b1;
+        stream_releases = releases;
+        stream_cycles = core_cycle - started;
+        still = 0;
+        names = "";
+        foreach (t_wait[i])
+          if (!model.ticket_done(t_wait[i])) begin
+            still++;
+            names = {names, $sformatf(" %0d", 32 + i)};
+          end
+        if (still > 0)
+          fail($sformatf("%s: %0d of the %0d locks of P that waited when the stream began still waited when it stopped (waves%s), after %0d releases of P in %0d cycles in which %0d later locks of P returned, where a lock at count 63 waits only until a release lowers the count",
+                         where, still, waiters, names, releases, stream_cycles, later_back));
+      end
+
+      if (streaming) begin
+        if (stream_wave < 0 || wave_sent[stream_wave] == wave_plan[stream_wave]) begin
+          stream_wave = -1;
+          for (int w = 0; w < 64 && stream_wave < 0; w++)
+            if (rules.wave_free(6'(w)) && !(w inside {pending_wave}))
+              stream_wave = w;
+          if (stream_wave < 0) begin
+            fail($sformatf("%s: no free wave at step %0d", where, step));
+            break;
+          end
+          wave_plan[stream_wave] = 2;
+          wave_sent[stream_wave] = 0;
+          wave_back[stream_wave] = 0;
+          declared[stream_wave] = '{ask(stream_wave, p, 0, 1'b1), ask(stream_wave, p, 1, 1'b1)};
+        end
+        ticket = lock(step % 2, stream_wave, p, wave_sent[stream_wave]);
+        pending.push_back(ticket);
+        pending_wave.push_back(stream_wave);
+        wave_sent[stream_wave]++;
+        cycles($urandom_range(40, 10));
+      end else if (step > 0)
+        cycles(10);
+      if (holders.size() == 0) begin
+        fail($sformatf("%s: no launched wave holds a lock of P at step %0d", where, step));
+        break;
+      end
+      void'(unlock((step + 1) % 2, holders.pop_front(), p, 0));
+      releases++;
+
+      // exactly one waiting lock proceeds after each release
+      left = pending.size();
+      waited = 0;
+      while (pending.size() == left && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+        for (int i = 0; i < pending.size(); i++) begin
+          if (!model.ticket_done(pending[i]))
+            continue;
+          if (i > 0)
+            passed++;
+          if (!stopped && !(pending[i] inside {t_wait}))
+            later_back++;
+          foreach (t_wait[j])
+            if (t_wait[j] == pending[i])
+              back_after[j] = stopped ? 0 : releases;
+          wave = pending_wave[i];
+          wave_back[wave]++;
+          if (wave_back[wave] == wave_plan[wave])
+            for (int k = 0; k < wave_plan[wave]; k++)
+              holders.push_back(wave);
+          pending.delete(i);
+          pending_wave.delete(i);
+          i--;
+        end
+      end
+      if (pending.size() == left) begin
+        fail($sformatf("%s: no waiting lock of P returned within 200 cycles of release %0d", where, releases));
+        break;
+      end
+      step++;
+    end
+
+    if (!stopped) begin
+      stream_releases = releases;
+      stream_cycles = core_cycle - started;
+    end
+    seen = "";
+    foreach (back_after[i])
+      seen = {seen, back_after[i] > 0 ? $sformatf(" %0d", back_after[i]) : " -"};
+    $display("%s: %0d releases in %0d cycles of stream and %0d after it, %0d later locks of P returned in the stream; each waiting lock returned after release:%s",
+             where, stream_releases, stream_cycles, releases - stream_releases, later_back, seen);
+    if (passed > 0)
+      fail($sformatf("%s: %0d locks of P returned while an older lock of P waited for the count, where locks that wait for the count of one primitive proceed in the order that they reached the bank",
+                     where, passed));
+
+    // every lock of P released
+    t.delete();
+    while (holders.size() > 0)
+      t.push_back(unlock(holders.size() % 2, holders.pop_front(), p, 0));
+    wait_all(t, 3000, "release");
+    if (model.get_count(p) != 0)
+      fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
+  endtask
+
   task automatic test_count_wait();
-    cycle_limit = core_cycle + 30000;
+    cycle_limit = core_cycle + 45000;
     count_case(2, 5, 31000);
     count_case(0, 0, 31010);
     count_case(5, 3, 31020);
     count_case(7, 7, 31030);
     count_fill_case(4, 2, 31040);
+    count_stream_case(1, 6, 31060, 2, 36);
+    count_stream_case(3, 0, 31070, 4, 36);
+    count_stream_case(6, 4, 31080, 7, 36);
+    count_stream_case(0, 3, 31090, 11, 36);
     check_counters("after count 63 waits");
   endtask
 
