@@ -63,6 +63,7 @@ type
     kind: waiter_t;
     way: way_t;
     ready: boolean;
+    rank: queue_index_t;
   end;
 
   wave_rec_t: record
@@ -319,6 +320,7 @@ begin
   queue[position].kind := k;
   undefine queue[position].way;
   queue[position].ready := false;
+  undefine queue[position].rank;
   queue_count := queue_count + 1;
 end;
 
@@ -376,11 +378,29 @@ begin
   outcome := PARKED_FILL;
 end;
 
--- a lock at the count limit waits for a release of its entry and holds the entry meanwhile
-procedure park_count(r: request_t; position: queue_count_t; x: way_t; var outcome: outcome_t);
+function count_waiters(x: way_t): queue_count_t;
+var n: queue_count_t;
 begin
+  n := 0;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].kind = COUNT_WAITER & queue[i].way = x then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- a lock at the count limit waits for a release of its entry and holds the entry meanwhile,
+-- behind the count waiters already queued
+procedure park_count(r: request_t; position: queue_count_t; x: way_t; var outcome: outcome_t);
+var rank: queue_count_t;
+begin
+  rank := count_waiters(x);
   queue_insert(position, r, COUNT_WAITER);
   queue[position].way := x;
+  queue[position].rank := rank;
   outcome := PARKED_COUNT;
 end;
 
@@ -415,7 +435,7 @@ begin
       set_changed := true;
       for i: queue_index_t do
         if i < queue_count then
-          if queue[i].kind = COUNT_WAITER & queue[i].way = w then
+          if queue[i].kind = COUNT_WAITER & queue[i].way = w & queue[i].rank = 0 then
             queue[i].ready := true;
           end;
         end;
@@ -437,7 +457,7 @@ begin
       cover "lock count saturated" true;
       cover "victim head waits for its count" head_retry | QUEUE_SIZE < 3 | LIST_SIZE < 3;
       cover "replay waits for its count" fill_replay;
-      park_count(r, head_retry ? position : queue_count, w, outcome);
+      park_count(r, position, w, outcome);
     else
       assert "older victim waiter overtaken" head_retry | fill_replay | victim_waiters() = 0;
       ways[w].count := ways[w].count + 1;
@@ -462,6 +482,23 @@ begin
   end;
 end;
 
+-- a count waiter took the count. the next one is readied at once if the count is still
+-- below the limit, because a second release may have come while the first waited.
+procedure count_leave(x: way_t);
+begin
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].kind = COUNT_WAITER & queue[i].way = x then
+        queue[i].rank := queue[i].rank - 1;
+        if queue[i].rank = 0 & ways[x].count < MAX_COUNT then
+          cover "next count waiter readied at once" true;
+          queue[i].ready := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
 procedure tidy();
 begin
   if victim_waiters() = 0 then
@@ -477,6 +514,7 @@ var
   replay_at: queue_index_t;
   next_replay: queue_count_t;
   r: request_t;
+  waiter: waiter_rec_t;
   head: boolean;
   outcome: outcome_t;
   left: boolean;
@@ -599,8 +637,9 @@ begin
       & (queue[replay_at].kind = COUNT_WAITER
          -> queue[replay_at].ready & ways[queue[replay_at].way].state = VALID)
       & (queue[replay_at].kind = VICTIM_WAITER -> is_head(replay_at) & set_changed);
-    r := queue[replay_at].request;
-    head := queue[replay_at].kind = VICTIM_WAITER;
+    waiter := queue[replay_at];
+    r := waiter.request;
+    head := waiter.kind = VICTIM_WAITER;
     if !head then
       cover "fill waiter replays ahead of an older victim waiter"
         QUEUE_SIZE < 3 | LIST_SIZE < 3
@@ -615,8 +654,24 @@ begin
       end;
     else
       set_changed := true;
-      tag_stage(r, false, true, queue_count, choice, outcome);
-      left := true;
+      tag_stage(r, false, true, replay_at, choice, outcome);
+      left := outcome = RETURNED;
+
+      -- unreachable while the launcher keeps the lock count rule
+      assert "fill waiter finds its count at the limit"
+        waiter.kind != FILL_WAITER | outcome != PARKED_COUNT;
+
+      if waiter.kind = COUNT_WAITER then
+        if left then
+          assert "count waiter passed an older one of its entry"
+            forall j: queue_index_t do
+              j >= replay_at | queue[j].kind != COUNT_WAITER | queue[j].way != waiter.way
+            end;
+          count_leave(waiter.way);
+        else
+          queue[replay_at].rank := waiter.rank;
+        end;
+      end;
     end;
 
   case OP_REQUEST:
@@ -1007,6 +1062,25 @@ invariant "referenced entry kept"
 invariant "pending entry has a fill waiter"
   forall x: way_t do
     (ways[x].state != PENDING & ways[x].state != PENDING_SENT) | referenced(x)
+  end;
+
+function older_count_waiters(i: queue_index_t): queue_count_t;
+var n: queue_count_t;
+begin
+  n := 0;
+  for j: queue_index_t do
+    if j < i then
+      if queue[j].kind = COUNT_WAITER & queue[j].way = queue[i].way then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "count waiters ranked in arrival order"
+  forall i: queue_index_t do
+    i >= queue_count | queue[i].kind != COUNT_WAITER | queue[i].rank = older_count_waiters(i)
   end;
 
 invariant "one entry per primitive"
