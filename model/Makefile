@@ -4,7 +4,8 @@ LIMIT ?= 300
 
 pass := protocol pipeline pipeline_deep
 fail := protocol_ways_off protocol_ways_plan protocol_ways_amended protocol_count_off \
-        protocol_limit_off pipeline_ways_amended pipeline_count_off
+        protocol_limit_off pipeline_ways_amended pipeline_count_off pipeline_order_off \
+        pipeline_chain_off
 
 .PHONY: all $(pass) $(fail)
 
@@ -71,3 +72,9 @@ pipeline_ways_amended:
 
 pipeline_count_off:
 	$(call verify,$@,pcache_pipeline.m,stuttering,COUNT_RULE=false,deadlock)
+
+pipeline_order_off:
+	$(call verify,$@,pcache_pipeline.m,stuttering,READY_RULE=0,count waiter passed an older one of its entry)
+
+pipeline_chain_off:
+	$(call verify,$@,pcache_pipeline.m,stuttering,READY_RULE=1,deadlock)

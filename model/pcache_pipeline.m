@@ -16,6 +16,10 @@ const
   WAYS_RULE: 3;
   COUNT_RULE: true;
 
+  -- count waiters of an entry readied by a release: 0 every one, newest replayed first,
+  -- 1 the first, 2 the first, and the next whenever the first leaves below the limit
+  READY_RULE: 2;
+
   -- stray releases, invalidates, stale beats, gaps between beats, fill request stalls
   FULL_ENVIRONMENT: true;
   PROGRESS: true;
@@ -334,7 +338,12 @@ begin
           return i;
         end;
       elsif queue[i].kind = COUNT_WAITER then
-        if queue[i].ready then
+        if queue[i].ready
+           & !(READY_RULE = 0
+               & exists j: queue_index_t do
+                   j > i & j < queue_count & !(busy & j = busy_position)
+                   & queue[j].kind = COUNT_WAITER & queue[j].way = queue[i].way & queue[j].ready
+                 end) then
           return i;
         end;
       elsif set_changed & is_head(i) then
@@ -435,7 +444,8 @@ begin
       set_changed := true;
       for i: queue_index_t do
         if i < queue_count then
-          if queue[i].kind = COUNT_WAITER & queue[i].way = w & queue[i].rank = 0 then
+          if queue[i].kind = COUNT_WAITER & queue[i].way = w
+             & (READY_RULE = 0 | queue[i].rank = 0) then
             queue[i].ready := true;
           end;
         end;
@@ -490,7 +500,7 @@ begin
     if i < queue_count then
       if queue[i].kind = COUNT_WAITER & queue[i].way = x then
         queue[i].rank := queue[i].rank - 1;
-        if queue[i].rank = 0 & ways[x].count < MAX_COUNT then
+        if READY_RULE = 2 & queue[i].rank = 0 & ways[x].count < MAX_COUNT then
           cover "next count waiter readied at once" true;
           queue[i].ready := true;
         end;
