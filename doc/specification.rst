@@ -179,8 +179,9 @@ A release that lowers the entry's count makes only the first count waiter ready,
 When that replay takes the count and leaves it below 63, the next count waiter becomes the first and is made ready in the same cycle.
 A count waiter whose replay finds count 63 again, because a new request took the count first, keeps its slot and its place.
 A new lock that becomes a count waiter reached the bank after every count waiter of its entry, and so did a victim waiter, because while it waited in the FIFO every lock of its set that hit parked behind it.
-A fill waiter is not expected to find count 63, because its entry turns valid at count zero and its fill waiters replay ahead of new requests.
+A fill waiter does not find count 63 while the launcher keeps launcher rule 4, because every lock that can take the count before its replay was requested with it by waves that have not launched.
 Count waiters therefore proceed in the order that their requests reached the bank.
+The first of them can still be passed, after each release, by up to two new locks of its primitive that reach the bank in the cycles before its replay, as for any waiting request.
 
 A set is marked changed by every tag-stage write to it and by an invalidate.
 Only the head of a set's FIFO retries, and only after its set has been marked changed since its last try.
@@ -637,7 +638,7 @@ Run                     Traffic and checks
 ======================  ==================
 ``+test=workload``      sustained two requests a cycle over a working set that fits after warm-up, with locks, releases and plain reads. Prints ``FIGURE return_gbps`` (steady-state peak, 768 expected) and gives the activity for power.
 ``+test=latency``       single hits on idle banks and ports, from both ports to every bank. Prints ``FIGURE hit_latency_cycles`` (8, limit 9). After a core reset, reads of a held primitive against a fill take at most 9 cycles, and a stream of one read in two cycles through a fill is back at 8 cycles once the fill writes are past.
-``+test=locks``         lock and release sequences, all four ways of a set locked, counts up to 63 and a lock at 63. No locked entry is evicted, a fully locked set stalls its misses and resumes after a release. After a core reset, a lock waiting at count 63 holds up no miss and no lock hit of another primitive of its set.
+``+test=locks``         lock and release sequences, all four ways of a set locked, counts up to 63 and a lock at 63. No locked entry is evicted, a fully locked set stalls its misses and resumes after a release. After a core reset, a lock waiting at count 63 holds up no miss and no lock hit of another primitive of its set, and 2 to 11 locks waiting at count 63 all return, in the order that they reached the bank, while a stream of new locks of their primitive comes in step with its releases.
 ``+test=replay``        fill waiters that overtake victim waiters, victim waiters in age order, lock hits behind victim waiters, and every counterexample of the protocol models.
 ``+test=conflict``      both ports aimed at one bank while fills and replays take its pipeline and its credits run out. Every request returns once.
 ``+test=invalidate``    invalidates during traffic with fills outstanding, back to back. Only free ways are removed and no line of another primitive is returned.
@@ -657,6 +658,7 @@ The message model covers waves, one bank set and the primitive ring, and treats 
 The pipeline model steps the bank cycle by cycle through its input buffer, tag stage, miss queue, replay selection, fill writes and return queue, with only the stalls and bypasses stated here.
 Both run at one set of two ways with three primitives and a lock limit of 2, with launcher rules 3 and 4 scaled to those sizes.
 They check that a locked or referenced entry is never evicted, that every line carries its own primitive's data, that every request returns once, and that every wave drains once new work stops, while the launcher keeps its rules.
+The pipeline model also checks that the count waiters of one entry take the count in the order that their requests reached the bank.
 Resets, the hash, more than one bank and the register ring are not modelled, and starvation cannot be stated in rumur, so the starvation case is left to the testbench.
 
 The models settled these points, which the sections above state:
@@ -667,6 +669,7 @@ The models settled these points, which the sections above state:
 * Only fill and count waiters protect an entry from eviction, and every pending entry always has a fill waiter, so the victim rule alone keeps an invalidate off pending entries.
 * A replaying fill or count waiter is never held back by victim waiters, even when it raises a count, and one whose replay would pass the lock limit stays a count waiter of its entry.
 * When the head of a set's victim FIFO leaves, the next waiter retries without waiting for another change.
+* Only the first count waiter of an entry is made ready by a release, and the next is made ready as soon as the first takes the count with room left, because a second release may have come while the first waited.
 
 Each model's counterexample with a rule switched off is a ``make model`` target that must find it, and the testbench run ``+test=rule_break`` repeats the first one on the block.
 
