@@ -2198,6 +2198,111 @@
       fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
   endtask
 
+  // P and Q of one set both held at count 63 by launched waves, with three locks of each waiting for its count,
+  // arriving in turn (P, Q, P, Q, P, Q). Releases of one primitive return only its own waiters, oldest first, and
+  // one release more leaves the other's waiters waiting; then the same for the other primitive.
+  task automatic count_pair_case(int b, int s, int serial, int first);
+    prim_t  prim[2];
+    int     t[$];
+    int     holders[2][$];
+    int     t_wait[2][3];
+    int     wave_of[2][3];
+    int     back[2];
+    int     x;
+    int     released;
+    int     waited;
+    bit     stop;
+    string  seen;
+    string  where;
+    prim[0] = prim_at(b, s, serial);
+    prim[1] = prim_at(b, s, serial + 1);
+    where = $sformatf("count_wait: bank %0d set %0d, locks of two primitives waiting at count 63", b, s);
+
+    // waves 0 to 31 lock P and Q 63 times each
+    for (int k = 0; k < MAX_COUNT; k++) begin
+      t.push_back(lock(k % 2, k / 2, prim[0], k % 8));
+      t.push_back(lock((k + 1) % 2, k / 2, prim[1], k % 8));
+      holders[0].push_back(k / 2);
+      holders[1].push_back(k / 2);
+    end
+    wait_all(t, 3000, "lock of P or Q towards count 63");
+    for (int y = 0; y < 2; y++)
+      if (model.get_count(prim[y]) != MAX_COUNT)
+        fail($sformatf("%s: %s at count %0d", where, y == 0 ? "P" : "Q", model.get_count(prim[y])));
+
+    // waiters in turn, one wave each, five cycles apart
+    for (int i = 0; i < 6; i++) begin
+      wave_of[i % 2][i / 2] = 32 + i;
+      t_wait[i % 2][i / 2] = lock(i % 2, 32 + i, prim[i % 2], i / 2);
+      wait_ports();
+      cycles(4);
+    end
+    cycles(60);
+    foreach (t_wait[y, i])
+      if (model.ticket_done(t_wait[y][i]))
+        fail($sformatf("%s: the lock of wave %0d returned at count 63", where, wave_of[y][i]));
+
+    // four releases of the first primitive, then four of the other; after each, exactly the next waiter of the
+    // released primitive is back
+    back[0] = 0;
+    back[1] = 0;
+    stop = 1'b0;
+    seen = "";
+    for (int round = 0; round < 2 && !stop; round++) begin
+      x = round == 0 ? first : 1 - first;
+      for (int step = 0; step < 4 && !stop; step++) begin
+        released = unlock(step % 2, holders[x].pop_front(), prim[x], 0);
+        wait_ticket(released, 30, "release of P or Q");
+        waited = 0;
+        while (back[x] < 3 && !model.ticket_done(t_wait[x][back[x]]) && waited < 100) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        cycles(30);
+
+        if (back[x] < 3) begin
+          if (model.ticket_done(t_wait[x][back[x]])) begin
+            seen = {seen, $sformatf(" %s%0d:%0d", x == 0 ? "P" : "Q", back[x],
+                                    int'(model.ticket_return[t_wait[x][back[x]]] - model.ticket_transfer[released]))};
+            holders[x].push_back(wave_of[x][back[x]]);
+            back[x]++;
+          end else begin
+            fail($sformatf("%s: the lock of %s by wave %0d, the oldest that waits for its count, did not return within 100 cycles of release %0d of %s, where a lock at count 63 waits only until a release lowers the count",
+                           where, x == 0 ? "P" : "Q", wave_of[x][back[x]], step + 1, x == 0 ? "P" : "Q"));
+            stop = 1'b1;
+          end
+        end
+        foreach (t_wait[y, i])
+          if (i >= back[y] && model.ticket_done(t_wait[y][i])) begin
+            fail($sformatf("%s: the lock of %s by wave %0d returned after release %0d of %s, where %s",
+                           where, y == 0 ? "P" : "Q", wave_of[y][i], step + 1, x == 0 ? "P" : "Q",
+                           y == x ? "locks that wait for the count of one primitive proceed in the order that they reached the bank"
+                                  : "a lock at count 63 waits until a release lowers its own primitive's count"));
+            stop = 1'b1;
+          end
+      end
+    end
+    $display("%s: waiter:cycles from its release%s", where, seen);
+
+    // every lock released, those of waiters still out once they are back
+    t.delete();
+    for (int y = 0; y < 2; y++)
+      while (holders[y].size() > 0)
+        t.push_back(unlock(holders[y].size() % 2, holders[y].pop_front(), prim[y], 0));
+    wait_all(t, 3000, "release");
+    t.delete();
+    foreach (t_wait[y, i])
+      if (i >= back[y]) begin
+        wait_ticket(t_wait[y][i], 400, "lock of P or Q that waited at count 63");
+        if (model.ticket_done(t_wait[y][i]))
+          t.push_back(unlock(i % 2, wave_of[y][i], prim[y], 0));
+      end
+    wait_all(t, 400, "release");
+    for (int y = 0; y < 2; y++)
+      if (model.get_count(prim[y]) != 0)
+        fail($sformatf("%s: %s at count %0d after every release", where, y == 0 ? "P" : "Q", model.get_count(prim[y])));
+  endtask
+
   task automatic test_count_wait();
     cycle_limit = core_cycle + 45000;
     count_case(2, 5, 31000);
@@ -2209,6 +2314,8 @@
     count_stream_case(3, 0, 31070, 4, 36);
     count_stream_case(6, 4, 31080, 7, 36);
     count_stream_case(0, 3, 31090, 11, 36);
+    for (int b = 0; b < BANKS; b++)
+      count_pair_case(b, (3 * b + 1) % SETS, 31200 + 2 * b, b % 2);
     check_counters("after count 63 waits");
   endtask
 
