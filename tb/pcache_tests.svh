@@ -2303,8 +2303,136 @@
         fail($sformatf("%s: %s at count %0d after every release", where, y == 0 ? "P" : "Q", model.get_count(prim[y])));
   endtask
 
+  // P and Q of one set held at count 63. Locks of P join one by one and keep waiting, and after each one a single
+  // lock of Q arrives as Q's only waiter, with every earlier lock of P still waiting; a release of Q must return
+  // it. Then releases of P return P's waiters oldest first.
+  task automatic count_roll_case(int b, int s, int serial);
+    localparam int ROLL = 31;
+    prim_t  p;
+    prim_t  q;
+    int     t[$];
+    int     holders_p[$];
+    int     holders_q[$];
+    int     t_p[ROLL];
+    int     t_q;
+    int     q_wave;
+    int     q_last;
+    int     rounds;
+    int     back;
+    int     released;
+    int     waited;
+    bit     stop;
+    string  where;
+    p = prim_at(b, s, serial);
+    q = prim_at(b, s, serial + 1);
+    where = $sformatf("count_wait: bank %0d set %0d, a lock of Q alone against locks of P, both waiting at count 63", b, s);
+
+    // waves 0 to 15 lock P and Q 63 times each
+    for (int k = 0; k < MAX_COUNT; k++) begin
+      t.push_back(lock(k % 2, k / 4, p, k % 8));
+      t.push_back(lock((k + 1) % 2, k / 4, q, k % 8));
+      holders_p.push_back(k / 4);
+      holders_q.push_back(k / 4);
+    end
+    wait_all(t, 3000, "lock of P or Q towards count 63");
+    if (model.get_count(p) != MAX_COUNT || model.get_count(q) != MAX_COUNT)
+      fail($sformatf("%s: P at count %0d, Q at count %0d", where, model.get_count(p), model.get_count(q)));
+
+    // one more lock of P, then one of Q that a release of Q lets in
+    stop = 1'b0;
+    q_last = -1;
+    rounds = 0;
+    for (int i = 0; i < ROLL && !stop; i++) begin
+      t_p[i] = lock(i % 2, 16 + i, p, i % 8);
+      wait_ports();
+      cycles(4);
+      q_wave = 48 + i % 2;
+      t_q = lock((i + 1) % 2, q_wave, q, i % 8);
+      wait_ports();
+      cycles(4);
+      rounds++;
+      if (model.ticket_done(t_q)) begin
+        fail($sformatf("%s: the lock of Q by wave %0d returned at count 63", where, q_wave));
+        stop = 1'b1;
+      end
+      released = unlock(i % 2, q_last >= 0 ? q_last : holders_q.pop_front(), q, 0);
+      q_last = -1;
+      wait_ticket(released, 30, "release of Q");
+      waited = 0;
+      while (!model.ticket_done(t_q) && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cycles(10);
+      if (model.ticket_done(t_q))
+        q_last = q_wave;
+      else begin
+        fail($sformatf("%s: the lock of Q by wave %0d, the only lock waiting for Q's count, did not return within 100 cycles of a release of Q while %0d locks of P waited, where a lock at count 63 waits only until a release lowers the count",
+                       where, q_wave, i + 1));
+        stop = 1'b1;
+      end
+      for (int j = 0; j <= i; j++)
+        if (model.ticket_done(t_p[j])) begin
+          fail($sformatf("%s: the lock of P by wave %0d returned after a release of Q", where, 16 + j));
+          stop = 1'b1;
+        end
+    end
+
+    // releases of P, each returning the oldest waiter of P
+    back = 0;
+    for (int i = 0; i < rounds && !stop; i++) begin
+      released = unlock(i % 2, holders_p.pop_front(), p, 0);
+      wait_ticket(released, 30, "release of P");
+      waited = 0;
+      while (!model.ticket_done(t_p[back]) && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cycles(10);
+      if (!model.ticket_done(t_p[back])) begin
+        fail($sformatf("%s: the lock of P by wave %0d, the oldest that waits for its count, did not return within 100 cycles of release %0d of P",
+                       where, 16 + back, i + 1));
+        stop = 1'b1;
+      end else begin
+        holders_p.push_back(16 + back);
+        back++;
+      end
+      for (int j = back; j < rounds; j++)
+        if (model.ticket_done(t_p[j])) begin
+          fail($sformatf("%s: the lock of P by wave %0d returned after release %0d of P, where locks that wait for the count of one primitive proceed in the order that they reached the bank",
+                         where, 16 + j, i + 1));
+          stop = 1'b1;
+        end
+    end
+    $display("%s: %0d rounds of a lock of P and a lock of Q, then %0d locks of P back in order", where, rounds, back);
+
+    // every lock released, those of waiters still out once they are back
+    if (q_last >= 0)
+      holders_q.push_back(q_last);
+    t.delete();
+    while (holders_p.size() > 0)
+      t.push_back(unlock(holders_p.size() % 2, holders_p.pop_front(), p, 0));
+    while (holders_q.size() > 0)
+      t.push_back(unlock(holders_q.size() % 2, holders_q.pop_front(), q, 0));
+    wait_all(t, 3000, "release");
+    t.delete();
+    for (int j = back; j < rounds; j++) begin
+      wait_ticket(t_p[j], 400, "lock of P that waited at count 63");
+      if (model.ticket_done(t_p[j]))
+        t.push_back(unlock(j % 2, 16 + j, p, 0));
+    end
+    if (stop && !model.ticket_done(t_q))
+      wait_ticket(t_q, 400, "lock of Q that waited at count 63");
+    if (stop && model.ticket_done(t_q) && q_last != q_wave)
+      t.push_back(unlock(0, q_wave, q, 0));
+    wait_all(t, 400, "release");
+    if (model.get_count(p) != 0 || model.get_count(q) != 0)
+      fail($sformatf("%s: P at count %0d, Q at count %0d after every release", where, model.get_count(p),
+                     model.get_count(q)));
+  endtask
+
   task automatic test_count_wait();
-    cycle_limit = core_cycle + 45000;
+    cycle_limit = core_cycle + 75000;
     count_case(2, 5, 31000);
     count_case(0, 0, 31010);
     count_case(5, 3, 31020);
@@ -2316,6 +2444,8 @@
     count_stream_case(0, 3, 31090, 11, 36);
     for (int b = 0; b < BANKS; b++)
       count_pair_case(b, (3 * b + 1) % SETS, 31200 + 2 * b, b % 2);
+    for (int b = 0; b < BANKS; b++)
+      count_roll_case(b, (5 * b + 2) % SETS, 31300 + 2 * b);
     check_counters("after count 63 waits");
   endtask
 
