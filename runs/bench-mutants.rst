@@ -78,3 +78,29 @@ bank 104  a valid entry's write on a hit stuck at 1 (control     survives, not s
 
 The last draws gave 27 of 30 and 19 of 20 at the top (before the count-wait case against replays) and 26 of 30 and 18 of 20 for the bank, with line and branch coverage at 100% at both levels (``signoff run --only lock,design,bench,coverage,mutants``).
 The count waiter whose replay would pass the limit after a fill cannot be built from the ports: a new way starts at count 0 and at most 32 waiters and two new requests come before the replays, so the count reaches at most 34, and no bench case covers that path.
+
+Count waiters in arrival order
+------------------------------
+
+The repair that links the count waiters of an entry in arrival order (``8d59218``) came with the locks run's stream case, in which 2 to 11 locks wait at count 63 while new locks of their primitive come in step with its releases.
+On the RTL before the repair the case failed in all four of its variants: only the first waiting lock returned, and 36 later locks of the primitive returned while the others waited.
+On the repaired RTL, ``signoff run signoff/pcache.toml --only lock,design,bench,coverage,mutants`` passed with 26 of 30 and 19 of 20, and coverage at 100% of 566 lines and 225 branches.
+
+========  =====================================================  ==========================================================================
+Draw      Mutant                                                 Fate
+========  =====================================================  ==========================================================================
+top 21    the way compare of one miss-queue slot's count-waiter  caught by the locks run's new roll case (``ad90ed0``, ``b739dd7``), after
+          match stuck at 1 (slot 16 of bank 4)                   the pair case alone had missed it
+top 8     top ring node ``copy_request`` stuck at 0              survives, as before
+top 22    bank 0 ``entry_waiters_one[20]`` stuck at 1            survives, as before
+top 25    bank 2 ``free_after_park[11]`` stuck at 0              survives, as before
+top 95    bank 6 ``set_select[4]`` stuck at 1 (control draw)     survives, as before
+========  =====================================================  ==========================================================================
+
+With mutant 21 a count waiter of one primitive is taken for one of another primitive of the same set whenever it sits in slot 16.
+The pair case (two primitives of one set at count 63 with their waiters interleaved, then releases of one and of the other, in every bank) fails on a copy of the RTL with the compare dropped in every slot, but it fills only slots 0 to 5 and passes with the mutant as drawn.
+The roll case holds P and Q of one set at 63 and adds one waiting lock of P in each of 31 rounds, so that P's newest waiter takes every slot from 0 to 30 in turn, while a lock of Q, the only one waiting for Q's count, must return on a release of Q.
+With the compare dropped in slot 16 it fails in round 17 in every bank, because Q's lock is linked behind P's waiters.
+The same draw then caught 27 of 30 (one proved equivalent) and 19 of 20, and the twelve runs take 17.1 s together.
+Slot 31 is never the last of P's waiters when Q's lock arrives, so a mutant of the same kind in slot 31 alone would survive.
+The bank's own draw has not been run on this RTL.
