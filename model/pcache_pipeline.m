@@ -387,12 +387,13 @@ begin
   outcome := PARKED_FILL;
 end;
 
-function count_waiters(x: way_t): queue_count_t;
+-- count waiters of way x ahead of queue position limit
+function count_waiters(x: way_t; limit: queue_count_t): queue_count_t;
 var n: queue_count_t;
 begin
   n := 0;
   for i: queue_index_t do
-    if i < queue_count then
+    if i < limit then
       if queue[i].kind = COUNT_WAITER & queue[i].way = x then
         n := n + 1;
       end;
@@ -406,7 +407,7 @@ end;
 procedure park_count(r: request_t; position: queue_count_t; x: way_t; var outcome: outcome_t);
 var rank: queue_count_t;
 begin
-  rank := count_waiters(x);
+  rank := count_waiters(x, queue_count);
   queue_insert(position, r, COUNT_WAITER);
   queue[position].way := x;
   queue[position].rank := rank;
@@ -1074,23 +1075,9 @@ invariant "pending entry has a fill waiter"
     (ways[x].state != PENDING & ways[x].state != PENDING_SENT) | referenced(x)
   end;
 
-function older_count_waiters(i: queue_index_t): queue_count_t;
-var n: queue_count_t;
-begin
-  n := 0;
-  for j: queue_index_t do
-    if j < i then
-      if queue[j].kind = COUNT_WAITER & queue[j].way = queue[i].way then
-        n := n + 1;
-      end;
-    end;
-  end;
-  return n;
-end;
-
 invariant "count waiters ranked in arrival order"
   forall i: queue_index_t do
-    i >= queue_count | queue[i].kind != COUNT_WAITER | queue[i].rank = older_count_waiters(i)
+    i >= queue_count | queue[i].kind != COUNT_WAITER | queue[i].rank = count_waiters(queue[i].way, i)
   end;
 
 invariant "one entry per primitive"
