@@ -2431,8 +2431,159 @@
                      model.get_count(q)));
   endtask
 
+  // P held at count 63 by launched waves while fill waiters of R from another set of the bank hold the lowest
+  // miss-queue slots. The lock of wave 32 waits in slot 11 and, once R is back, the lock of wave 33 in slot 0.
+  // Then the locks of waves 34 and 35 wait in slots 9 and 10, and a new lock of P sent just after a release can
+  // take the count before the lock of wave 34 replays. Each release must return the oldest waiting lock.
+  task automatic count_slot_case(int b, int s, int serial);
+    prim_t  p;
+    prim_t  r;
+    int     t[$];
+    int     t_r[$];
+    int     holders[$];
+    int     waiting[$];
+    int     waiting_wave[$];
+    int     t_new;
+    int     returned;
+    int     waited;
+    int     rounds;
+    bit     passed;
+    bit     stop;
+    string  seen;
+    string  where;
+    p = prim_at(b, s, serial);
+    where = $sformatf("count_wait: bank %0d set %0d, locks of P waiting at count 63 in upper miss-queue slots", b, s);
+
+    // waves 0 to 31 lock P 63 times
+    for (int k = 0; k < MAX_COUNT; k++) begin
+      t.push_back(lock(k % 2, k / 2, p, k % 8));
+      holders.push_back(k / 2);
+    end
+    wait_all(t, 3000, "lock of P towards count 63");
+    if (model.get_count(p) != MAX_COUNT)
+      fail($sformatf("%s: P at count %0d", where, model.get_count(p)));
+
+    // slot 11, then slot 0
+    r = prim_at(b, (s + 1) % SETS, serial + 1);
+    ring.held[r] = 1'b1;
+    for (int k = 0; k < 11; k++)
+      t_r.push_back(read(k % 2, 40 + k / 2, r, k % 8));
+    wait_ports();
+    cycles(8);
+    waiting.push_back(lock(0, 32, p, 0));
+    waiting_wave.push_back(32);
+    wait_ports();
+    cycles(8);
+    ring.release_prim(r);
+    wait_all(t_r, 400, "fill waiter of R");
+    waiting.push_back(lock(1, 33, p, 1));
+    waiting_wave.push_back(33);
+    wait_ports();
+    cycles(40);
+
+    stop = 1'b0;
+    seen = "";
+    rounds = 0;
+    for (int phase = 0; phase < 2 && !stop; phase++) begin
+      if (phase == 1) begin
+        // slots 9 and 10
+        r = prim_at(b, (s + 2) % SETS, serial + 2);
+        ring.held[r] = 1'b1;
+        t_r.delete();
+        for (int k = 0; k < 9; k++)
+          t_r.push_back(read(k % 2, 40 + k / 2, r, k % 8));
+        wait_ports();
+        cycles(8);
+        for (int i = 0; i < 2; i++) begin
+          waiting.push_back(lock(i, 34 + i, p, 0));
+          waiting_wave.push_back(34 + i);
+          wait_ports();
+          cycles(4);
+        end
+        cycles(40);
+      end
+      foreach (waiting[i])
+        if (model.ticket_done(waiting[i])) begin
+          fail($sformatf("%s: the lock of P by wave %0d returned at count 63", where, waiting_wave[i]));
+          stop = 1'b1;
+        end
+
+      // a release of P a round, the first of the second phase with a new lock of P behind it
+      passed = 1'b0;
+      while (waiting.size() > 0 && !stop) begin
+        t_new = -1;
+        if (phase == 1 && !passed && waiting_wave[waiting.size() - 1] != 36) begin
+          void'(unlock(0, holders.pop_front(), p, 0));
+          cycles(2);
+          t_new = lock(1, 36, p, 2);
+        end else
+          void'(unlock(rounds % 2, holders.pop_front(), p, 0));
+        rounds++;
+        waited = 0;
+        returned = -1;
+        while (returned < 0 && waited < 100) begin
+          @(posedge core_clk);
+          waited++;
+          foreach (waiting[i])
+            if (returned < 0 && model.ticket_done(waiting[i]))
+              returned = i;
+          if (t_new >= 0 && returned < 0 && model.ticket_done(t_new))
+            returned = waiting.size();
+        end
+        cycles(10);
+
+        if (returned == waiting.size()) begin
+          passed = 1'b1;
+          holders.push_back(36);
+          seen = {seen, " new"};
+        end else if (returned >= 0 && t_new >= 0) begin
+          waiting.push_back(t_new);
+          waiting_wave.push_back(36);
+        end
+        if (returned < 0) begin
+          fail($sformatf("%s: the lock of P by wave %0d, the oldest that waits for its count, did not return within 100 cycles of release %0d of P, where a lock at count 63 waits only until a release lowers the count",
+                         where, waiting_wave[0], rounds));
+          stop = 1'b1;
+        end else if (returned > 0 && returned < waiting.size()) begin
+          fail($sformatf("%s: the lock of P by wave %0d returned after release %0d of P while the lock of wave %0d, which reached the bank first, still waited, where locks that wait for the count of one primitive proceed in the order that they reached the bank",
+                         where, waiting_wave[returned], rounds, waiting_wave[0]));
+          stop = 1'b1;
+        end else if (returned == 0) begin
+          seen = {seen, $sformatf(" %0d", waiting_wave[0])};
+          holders.push_back(waiting_wave[0]);
+          waiting.pop_front();
+          waiting_wave.pop_front();
+        end
+        foreach (waiting[i])
+          if (model.ticket_done(waiting[i]) && !stop) begin
+            fail($sformatf("%s: the locks of P by waves %0d and %0d both returned after release %0d of P", where,
+                           waiting_wave[i], returned < waiting.size() ? waiting_wave[returned] : 36, rounds));
+            stop = 1'b1;
+          end
+      end
+      ring.release_prim(r);
+      wait_all(t_r, 400, "fill waiter of R");
+    end
+    $display("%s: waves back in release order:%s", where, seen);
+
+    // every lock released, those of waiters still out once they are back
+    t.delete();
+    while (holders.size() > 0)
+      t.push_back(unlock(holders.size() % 2, holders.pop_front(), p, 0));
+    wait_all(t, 3000, "release");
+    t.delete();
+    foreach (waiting[i]) begin
+      wait_ticket(waiting[i], 400, "lock of P that waited at count 63");
+      if (model.ticket_done(waiting[i]))
+        t.push_back(unlock(i % 2, waiting_wave[i], p, 0));
+    end
+    wait_all(t, 400, "release");
+    if (model.get_count(p) != 0)
+      fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
+  endtask
+
   task automatic test_count_wait();
-    cycle_limit = core_cycle + 75000;
+    cycle_limit = core_cycle + 90000;
     count_case(2, 5, 31000);
     count_case(0, 0, 31010);
     count_case(5, 3, 31020);
@@ -2446,6 +2597,8 @@
       count_pair_case(b, (3 * b + 1) % SETS, 31200 + 2 * b, b % 2);
     for (int b = 0; b < BANKS; b++)
       count_roll_case(b, (5 * b + 2) % SETS, 31300 + 2 * b);
+    for (int b = 0; b < BANKS; b++)
+      count_slot_case(b, (7 * b + 3) % SETS, 31400 + 4 * b);
     check_counters("after count 63 waits");
   endtask
 
