@@ -556,6 +556,110 @@
     wait_quiet(2000);
   endtask
 
+  // every way of a set locked by launched waves, the first primitive three times, and locks of three more
+  // primitives of the set waiting for a way in miss-queue slots 9 to 11 behind fill waiters of R from another set.
+  // Two releases that leave the first primitive locked make the oldest waiter retry and fail, then each way that
+  // frees must let the oldest waiter in, once.
+  task automatic victim_slot_case(int b, int s, int serial);
+    prim_t a[WAYS];
+    prim_t v[3];
+    prim_t r;
+    int    t[$];
+    int    t_r[$];
+    int    t_v[3];
+    int    holder[WAYS];
+    int    freed;
+    int    waited;
+    bit    stop;
+    string where;
+    foreach (a[w])
+      a[w] = prim_at(b, s, serial + w);
+    foreach (v[i])
+      v[i] = prim_at(b, s, serial + WAYS + i);
+    r = prim_at(b, (s + 3) % SETS, serial + 8);
+    where = $sformatf("replay: bank %0d set %0d, locks waiting for a way in upper miss-queue slots", b, s);
+
+    // waves 10 to 12 lock the first primitive, waves 13 to 15 one other each
+    for (int k = 0; k < 3; k++)
+      t.push_back(lock(k % 2, 10 + k, a[0], 0));
+    for (int w = 1; w < WAYS; w++) begin
+      t.push_back(lock(w % 2, 12 + w, a[w], 0));
+      holder[w] = 12 + w;
+    end
+    wait_all(t, 600, "lock of a full set");
+
+    // nine fill waiters of R, then the three locks in slots 9 to 11
+    ring.held[r] = 1'b1;
+    for (int k = 0; k < 9; k++)
+      t_r.push_back(read(k % 2, 40 + k / 2, r, k % 8));
+    wait_ports();
+    cycles(8);
+    foreach (v[i]) begin
+      t_v[i] = lock(i % 2, 20 + i, v[i], 0);
+      wait_ports();
+      cycles(4);
+    end
+    cycles(40);
+
+    // two failed retries of the oldest waiter
+    stop = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      wait_ticket(unlock(k % 2, 10 + k, a[0], 0), 30, "release of a primitive locked twice more");
+      cycles(40);
+    end
+    foreach (t_v[i])
+      if (model.ticket_done(t_v[i]) || fetches_of(v[i]) != 0) begin
+        fail($sformatf("%s: the lock by wave %0d returned or was fetched while every way of its set is locked",
+                       where, 20 + i));
+        stop = 1'b1;
+      end
+
+    // a way frees for each waiter in turn
+    holder[0] = 12;
+    freed = 0;
+    for (int i = 0; i < 3 && !stop; i++) begin
+      wait_ticket(unlock(i % 2, holder[i], a[i], 0), 30, "release of a locked way");
+      freed++;
+      waited = 0;
+      while (!model.ticket_done(t_v[i]) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cycles(20);
+      if (!model.ticket_done(t_v[i])) begin
+        fail($sformatf("%s: the lock by wave %0d, the oldest that waits for a way, did not return within 400 cycles of a release that freed a way, where a request that waits for a way proceeds when one frees",
+                       where, 20 + i));
+        stop = 1'b1;
+      end
+      for (int j = i + 1; j < 3; j++)
+        if (model.ticket_done(t_v[j])) begin
+          fail($sformatf("%s: the lock by wave %0d returned with the way freed for the lock of wave %0d, which reached the bank first",
+                         where, 20 + j, 20 + i));
+          stop = 1'b1;
+        end
+    end
+    foreach (v[i])
+      if (!stop && fetches_of(v[i]) != 1)
+        fail($sformatf("%s: the primitive of wave %0d fetched %0d times, expected once", where, 20 + i,
+                       fetches_of(v[i])));
+
+    // every lock released, those of waiters still out once they are back
+    ring.release_prim(r);
+    wait_all(t_r, 400, "fill waiter of R");
+    t.delete();
+    for (int w = freed; w < WAYS; w++)
+      t.push_back(unlock(w % 2, holder[w], a[w], 0));
+    wait_all(t, 100, "release");
+    t.delete();
+    foreach (t_v[i]) begin
+      wait_ticket(t_v[i], 400, "lock that waited for a way");
+      if (model.ticket_done(t_v[i]))
+        t.push_back(unlock(i % 2, 20 + i, v[i], 0));
+    end
+    wait_all(t, 100, "release");
+    wait_quiet(2000);
+  endtask
+
   // fill waiters and the queue limit
   task automatic test_replay();
     prim_t h;
@@ -685,6 +789,8 @@
     starvation();
     crowded_fills(7, 3, 4800);
     shared_lists(7, 4900);
+    for (int b = 0; b < BANKS; b++)
+      victim_slot_case(b, (3 * b + 5) % SETS, 6000 + 16 * b);
     check_counters("after replay");
   endtask
 
