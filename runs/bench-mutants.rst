@@ -103,4 +103,26 @@ The roll case holds P and Q of one set at 63 and adds one waiting lock of P in e
 With the compare dropped in slot 16 it fails in round 17 in every bank, because Q's lock is linked behind P's waiters.
 The same draw then caught 27 of 30 (one proved equivalent) and 19 of 20, and the twelve runs take 17.1 s together.
 Slot 31 is never the last of P's waiters when Q's lock arrives, so a mutant of the same kind in slot 31 alone would survive.
-The bank's own draw has not been run on this RTL.
+
+The bank's own draw in the sign-off of run ``make-signoff-seventh`` (testbench of ``b99cdd4``) caught 27 of 30 and 16 of 20, with two survivors in the new logic.
+
+========  =====================================================  ==========================================================================
+Draw      Mutant                                                 Fate
+========  =====================================================  ==========================================================================
+bank 108  a request that becomes a count waiter in slot 11       caught by the locks run's slot case (``8eeab6b``): a lock waiting in slot
+          never marks itself as the last and the first           11 and one behind it in slot 0 must return in that order
+bank 109  slot 9's link and first flag rewritten whenever slot   caught by the slot case and by the replay run's case of a victim head in
+          9 is the joining slot, with no count waiter joining    slot 9 that fails its retries (``aea1bfb``)
+bank 4    bank ring node ``copy_request`` stuck at 0             survives, as before
+bank 11   slot 27 not kept out of the count wake while it is     survives, as before
+          the replay candidate
+bank 14   ``set_select[7]`` stuck at 1 in the hit detection      survives, as before
+bank 104  a valid entry's write on a hit stuck at 1 (control     survives, not studied
+          draw)
+bank 107  the release term of the same write stuck at 1          survives, not studied
+          (control draw)
+========  =====================================================  ==========================================================================
+
+The draw's runs start every flop at one (``+verilator+rand+reset+1``) and repeat at random values; from a start at one, slot 11's first flag begins set and the roll case passes with mutant 108, while from a start at zero it fails.
+Mutant 109, on a copy of the RTL, also makes the replay run repeat one victim waiter's return every few cycles while two waiters behind it never return.
+With both cases, ``signoff run signoff/pcache_bank.toml --only lock,design,bench,coverage,mutants`` on ``aea1bfb`` caught 27 of 30 (one proved equivalent, one set aside by the tool's rule) and 18 of 20, with mutants 4, 11, 14, 104 and 107 surviving, and coverage at 100%.

@@ -45,6 +45,10 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``make-signoff-sixth``      bank        routed, ECO, GDS    +9.1       0.0        +8.0      0         0      85.7 x 137.16 um              make-signoff-sixth
 ``make-signoff-sixth``      top         routed, fix, GDS    +26.8      0.0        +19.5     0         0      458.46 x 352.62 um            make-signoff-sixth
 ``top-fix-sixth``           top         routed, fix, GDS    +25.9      0.0        +19.2     0         0      458.46 x 352.62 um            top-fix-sixth
+``bank-place-count-order``  bank        stitched placement  n/a        n/a        n/a       n/a       n/a    53.93% util. (rank forms      bank-place-count-order
+                                                                                                              57.83%, 57.25%)
+``make-signoff-seventh``    bank        routed, ECO, GDS    +15.3      0.0        +6.2      0         0      85.7 x 137.16 um              make-signoff-seventh
+``make-signoff-seventh``    top         routed, ECO, fix    n/a        n/a        n/a       0         0      458.46 x 352.62 um            make-signoff-seventh
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ========================  ==============================================================  ===================
@@ -91,4 +95,7 @@ Sign-off run              Verdict                                               
 ``top-fix-sixth``         top: PASS, 29 checks (with ``--record``), on the bank of         top-fix-sixth
                           ``make-signoff-sixth``; every own check passed, flat timing's
                           slew judgement among them
+``make-signoff-seventh``  bank: PASS, 28 checks (with ``--record``) on the repaired RTL;  make-signoff-seventh
+                          scan shift passed; top not laid out when the run was stopped
 ========================  ==============================================================  ===================
+

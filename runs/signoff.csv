@@ -16,16 +16,16 @@ pcache,timed_endpoints,23790
 pcache,wire_length_um,1.09831e+06
 pcache_bank,bench_hit_latency_cycles,8
 pcache_bank,bench_return_gbps,768
-pcache_bank,cell_area_um2,4541.42
+pcache_bank,cell_area_um2,4639.76
 pcache_bank,core_area_um2,11708.1
 pcache_bank,die_area_um2,11754.6
 pcache_bank,excepted_endpoints,1170
 pcache_bank,exceptions,10
-pcache_bank,hold_slack_ns,0.007849
+pcache_bank,hold_slack_ns,0.006216
 pcache_bank,max_delays_ns,6
 pcache_bank,period_ns,1
-pcache_bank,power_mw,41.7081
-pcache_bank,setup_slack_ns,0.00918
-pcache_bank,synth_cells,23100
-pcache_bank,timed_endpoints,32383
-pcache_bank,wire_length_um,190633
+pcache_bank,power_mw,41.8481
+pcache_bank,setup_slack_ns,0.017712
+pcache_bank,synth_cells,24906
+pcache_bank,timed_endpoints,32703
+pcache_bank,wire_length_um,197012
