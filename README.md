@@ -49,7 +49,7 @@ Release 1.0's figures (run `make-signoff-fourth`, one clean `make signoff` of co
 | Reserved M7 track offenders | 0 | 0 bank, 0 top | `make-signoff-seventh`, `top-fix-sixth` |
 | Clock trunk segments off their layers | 0 | 0 bank (252 trunk nets on M5 and M6), 0 top (410 on M6 and M7) | `make-signoff-seventh`, `top-fix-sixth` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make function` on this commit's RTL (`runs/bench-mutants.rst`) |
-| Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 on this commit (16 of 20 in the sign-off of `make-signoff-seventh`, before the slot cases) | `make function`-style run of `signoff/pcache_bank.toml` (`runs/bench-mutants.rst`) |
+| Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 on this commit (16 of 20 in the sign-off of `make-signoff-seventh`, before the slot cases) | `signoff run signoff/pcache_bank.toml --only lock,design,bench,coverage,mutants` on this commit (`runs/bench-mutants.rst`) |
 | Line and branch coverage | 90% | 100%, 100% (566 lines, 225 branches) | `make function` on this commit's RTL |
 | Bank count and size | 8 banks; about 22,000 cells a bank, 13,000 at the top and 190,000 placed in all (estimates) | 8 banks: 24,906 cells a bank (this commit's RTL) and 17,684 at the top synthesized, 29,270 a bank and 29,330 at the top after routing; 206,066 placed in all at `make-signoff-first` (seven banks would give 182,996); kept at eight because the requirements fix 48 SRAMs, eight partitions in two rows of four and an eight-way hash | `make-signoff-seventh`, `top-fix-sixth`; placed count from `make-signoff-first`, `top-fix-fifth` |
 | Sign-off | SIGNOFF PASS at both levels | this commit's RTL: bank PASS (28 checks), top not laid out (pending); previous RTL: bank PASS (28 checks), top PASS (29 checks) | `make-signoff-seventh`; `make-signoff-sixth`, `top-fix-sixth` |
