@@ -7,7 +7,7 @@ Beside it ran the function checks of the new cases (4 to 6 threads), the bank's 
 
 - Started 2026-12-25 16:18:54.
 - The bank reached SIGNOFF PASS with 28 checks at 19:04, on the repaired RTL, with its scan shift passing.
-- The top had finished its ECO stage (20:08) and fix stage (20:12) and was drawing its clock trunks or routing around them when the run was stopped at about 21:10, because the time for it had run out.
+- The top had finished its ECO stage (20:08) and fix stage (20:12) and its clock trunk stage (20:35), and was routing around the drawn trunks when the run was stopped at about 21:10, because the time for it had run out.
   The top has no finished layout and no sign-off on this RTL yet, and the build folder keeps every finished stage for a later make to resume from.
 
 Stage wall times
@@ -35,6 +35,8 @@ top ECO                 3,975 s      9        679 buffers in 503 nets for slew, 
 top fix                 273 s        9        96 port buffers, 274 long wires split, 732
                                               cells added or resized, 1,415 nets routed
                                               again; worst setup +16.9 ps in its own view
+top trunks              613 s        4        241 of 242 drawn in two rounds, 1 left to the
+                                              router, 154 local nets
 ======================  ===========  =======  ================================================
 
 The stages ran 1.2 to 1.6 times as long as in ``make-signoff-sixth`` (bank placement 159 s against 151 s, tree 348 s against 243 s, detailed route 3,201 s against 2,425 s, top placement 1,185 s against 727 s), and the top's global route took 1,338 s against 2,065 s.

@@ -13,7 +13,7 @@ The pictures show the routed bank of run `make-signoff-seventh` (this commit's R
 The RTL of this commit adds a fifth repair to those below: locks that wait for the count of one primitive proceed in the order that they reached the bank (block specification, section Miss queue and replay).
 On this RTL `make function` (lock, design, bench, coverage and mutants) passes, and the four-state check after reset passes.
 Run `make-signoff-seventh` (`runs/make-signoff-seventh.rst`), a `make signoff` from a clean clone of `8d59218` with an empty build folder, laid the repaired bank out: it places at 53.93% utilization against the 52% +- 2% target and gives SIGNOFF PASS with 28 checks (setup +17.7 ps at SS, hold +6.2 ps at FF, with `--record`), and its scan shift through all 9 chains passes.
-The top around the repaired banks had passed its ECO and fix stages when the run was stopped, so it has no finished layout and no sign-off verdict on this RTL, and it stands in `signoff/pending`.
+The top around the repaired banks had passed its ECO, fix and clock trunk stages when the run was stopped, so it has no finished layout and no sign-off verdict on this RTL, and it stands in `signoff/pending`.
 
 The top's layout, both levels' sign-off verdicts and own-check figures in the rest of this section are those of the previous RTL, commit `9469606`, whose count waiters were all made ready by each release and replayed lowest queue slot first.
 That RTL differs from release 1.0 by four repairs: the miss arbiter keeps round-robin order while the ring holds `prim_req_ready`, a lock waiting at count 63 holds up nothing else in its set, the return network grants a bank from its new `ret_more` output so that a late line loses no second cycle, and the scan shift check reads each level's final database.
@@ -53,7 +53,7 @@ Release 1.0's figures (run `make-signoff-fourth`, one clean `make signoff` of co
 | Line and branch coverage | 90% | 100%, 100% (566 lines, 225 branches) | `make function` on this commit's RTL |
 | Bank count and size | 8 banks; about 22,000 cells a bank, 13,000 at the top and 190,000 placed in all (estimates) | 8 banks: 24,906 cells a bank (this commit's RTL) and 17,684 at the top synthesized, 29,270 a bank and 29,330 at the top after routing; 206,066 placed in all at `make-signoff-first` (seven banks would give 182,996); kept at eight because the requirements fix 48 SRAMs, eight partitions in two rows of four and an eight-way hash | `make-signoff-seventh`, `top-fix-sixth`; placed count from `make-signoff-first`, `top-fix-fifth` |
 | Sign-off | SIGNOFF PASS at both levels | this commit's RTL: bank PASS (28 checks), top not laid out (pending); previous RTL: bank PASS (28 checks), top PASS (29 checks) | `make-signoff-seventh`; `make-signoff-sixth`, `top-fix-sixth` |
-| One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | started for this commit's RTL and stopped after about 4 h 50 min, in the top's stages after its fix stage (pending); release 1.0: 3 h 12 min (11,495 s), both levels PASS, every own check passed | `make-signoff-seventh`; `make-signoff-fourth` (`66d92ca`) |
+| One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | started for this commit's RTL and stopped after about 4 h 50 min, in the top's route around its drawn clock trunks (pending); release 1.0: 3 h 12 min (11,495 s), both levels PASS, every own check passed | `make-signoff-seventh`; `make-signoff-fourth` (`66d92ca`) |
 
 Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each level (written by `signoff run --record`: the bank's by run `make-signoff-seventh` on this commit's RTL, the top's by run `top-fix-sixth` on the previous RTL).
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
