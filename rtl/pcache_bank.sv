@@ -76,6 +76,7 @@ module pcache_bank (
   logic [4:0]  fill_done_entry;
   logic        count_lowered;
   logic        count_left;
+  logic [3:0]  count_waiting;
 
   logic         fill_valid;
   logic [4:0]   fill_entry;
@@ -159,6 +160,7 @@ module pcache_bank (
     .issue_set_select(issue_set_select),
     .take(take),
     .set_waiting(set_waiting),
+    .count_waiting(count_waiting),
     .queue_room(queue_room),
     .park(park),
     .park_victim(park_victim),
@@ -218,6 +220,7 @@ module pcache_bank (
     .candidate_index(candidate_index),
     .candidate_request(candidate_request),
     .set_waiting(set_waiting),
+    .count_waiting(count_waiting),
     .queue_room(queue_room)
   );
 

@@ -23,6 +23,7 @@ module pcache_miss_queue (
   output logic [4:0]  candidate_index,
   output logic [37:0] candidate_request,
   output logic [7:0]  set_waiting,
+  output logic [3:0]  count_waiting,
   output logic        queue_room
 );
 
@@ -65,6 +66,7 @@ module pcache_miss_queue (
   logic [31:0]      slot_count;
   logic [31:0]      count_head;
   logic [31:0]      count_tail;
+  logic [31:0]      set_count;
   logic [31:0]      same_entry;
 
   logic [7:0]       set_changed;
@@ -134,7 +136,8 @@ module pcache_miss_queue (
 
     // the candidate register is left out, because its replay reaches the tag
     // stage after the release
-    assign same_entry[x] = slot_valid[x] & slot_count[x] & (payload[x].set == issue_set) & (slot_way[x] == park_way);
+    assign set_count[x] = slot_valid[x] & slot_count[x] & (payload[x].set == issue_set);
+    assign same_entry[x] = set_count[x] & (slot_way[x] == park_way);
     assign count_tail[x] = same_entry[x] & (slot_next[x] == 5'(x));
     assign join_here = count_join & (join_slot == 5'(x));
     assign next_here = count_leave & (next_head == 5'(x)) & (next_head != issue_index);
@@ -191,6 +194,19 @@ module pcache_miss_queue (
     end
 
     assign payload[x] = stored;
+  end
+
+  // ways of the issued set that have count waiters. a lock of such an entry
+  // that is not a count or fill waiter's replay joins them, so a lock that
+  // arrives between a release and the first waiter's replay cannot take the
+  // count ahead of them.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      count_waiting[w] = 1'b0;
+      for (int x = 0; x < 32; x++) begin
+        count_waiting[w] = count_waiting[w] | (set_count[x] & (slot_way[x] == 2'(w)));
+      end
+    end
   end
 
   // victim waiter lists, one per set

@@ -21,6 +21,7 @@ module pcache_tag_stage (
   output logic [7:0]        issue_set_select,
   output logic              take,
   input  logic [7:0]        set_waiting,
+  input  logic [3:0]        count_waiting,
   input  logic              queue_room,
   output logic              park,
   output logic              park_victim,
@@ -135,6 +136,8 @@ module pcache_tag_stage (
   logic [3:0]      way_waiters_one;
   logic [3:0]      way_victim;
   logic [3:0]      way_blocked;
+  logic [3:0]      way_count_hold;
+  logic [3:0]      way_count_park;
   logic [3:0][5:0] way_count;
   logic [3:0][5:0] way_waiters;
   logic [3:0][5:0] count_above;
@@ -255,9 +258,11 @@ module pcache_tag_stage (
   // per entry terms
   // a release is decided first and never parks. a new lock that hits parks as
   // a victim waiter while its set has victim waiters. otherwise a lock at count
-  // 63 parks as a waiter of its entry and holds it like a fill waiter, so it
-  // blocks nothing else in the set. replays skip the waiting set test, because
-  // a fill waiter must take its entry while it is still protected.
+  // 63, or a lock of an entry that has count waiters, parks as a count waiter
+  // of its entry and holds it like a fill waiter, so it blocks nothing else in
+  // the set. the replay of a count or fill waiter is not held by the count
+  // waiters. replays skip the waiting set test, because a fill waiter must take
+  // its entry while it is still protected.
   always_comb begin
     for (int e = 0; e < 32; e++) begin
       entry_match[e] = (entry_valid[e] | entry_pending[e]) & tag_equal[e];
@@ -304,10 +309,12 @@ module pcache_tag_stage (
     for (int w = 0; w < 4; w++) begin
       way_match[w] = |(entry_match[w*8 +: 8] & set_select);
       way_valid[w] = |(entry_valid[w*8 +: 8] & set_select);
-      way_access_valid[w] = |(entry_access_valid[w*8 +: 8] & set_select);
-      way_blocked[w] = |(entry_blocked[w*8 +: 8] & set_select);
+      way_access_valid[w] = |(entry_access_valid[w*8 +: 8] & set_select) & ~way_count_hold[w];
+      way_count_hold[w] = lock_only & ~replay_fill & count_waiting[w];
+      way_blocked[w] = |(entry_blocked[w*8 +: 8] & set_select) | way_count_hold[w];
       way_count_zero[w] = |(entry_count_zero[w*8 +: 8] & set_select);
       way_count_full[w] = |(entry_count_full[w*8 +: 8] & set_select);
+      way_count_park[w] = way_count_full[w] | way_count_hold[w];
       way_waiters_one[w] = |(entry_waiters_one[w*8 +: 8] & set_select);
       way_victim[w] = |(entry_victim[w*8 +: 8] & set_select);
       way_count[w] = '0;
@@ -353,7 +360,7 @@ module pcache_tag_stage (
         end else if (release_only & ~way_count_zero[w]) begin
           hit_count[w] = count_below[w];
         end
-        if (lock_only & way_count_full[w]) begin
+        if (lock_only & way_count_park[w]) begin
           hit_waiters[w] = replay_fill ? way_waiters[w] : waiters_above[w];
         end else begin
           hit_waiters[w] = replay_fill ? waiters_below[w] : way_waiters[w];
