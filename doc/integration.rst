@@ -268,9 +268,6 @@ Every timing figure through the SRAMs, among them the latest ``core_clk`` sink a
 
 The sign-off DRC deck ran on a sample of windows (332 of the top's 1,656 and 36 of the bank's 126), and the kit has no LVS deck, so LVS traced the layout's metal and vias to the cells' pins and extracted no devices.
 
-Locks that wait for the count of one primitive proceed in the order that they reached the bank, but the first of them can be passed after each release by up to two new locks of that primitive that reach the bank between the release and the waiting lock's replay, as the interface specification allows for every waiting request (section Outcomes of requests that meet, row waiting request against a new request).
-A launcher that sends a new lock of a primitive in that window after every release of it can therefore hold a waiting lock back for as long as it does so.
-
 The pending list was empty at release 1.0.
 Run ``make-signoff-fourth`` built both levels from a clean checkout in 3 h 12 min and gave SIGNOFF PASS at both levels with every own check passing, and these notes describe its layout.
 Neither the sign-off nor flat timing at release 1.0 judged the slew at the first cell behind each bank input, since the bank's view gives its inputs no slew limit; release 1.0's layout has not been checked for it since.

@@ -283,7 +283,7 @@ Where the order between two requests is free, either result is correct.
    * - lock that hits in a set where a request waits for a way
      - the lock waits behind that request, so that locks cannot keep the set full. Plain reads and releases that hit go ahead. The waiting lock does not keep its primitive held, so the primitive can be evicted and is then fetched again when the lock proceeds.
    * - lock that would raise a count above 63
-     - the request waits until a release lowers the count. Locks that wait for the count of one primitive proceed in the order that they reached the bank.
+     - the request waits until a release lowers the count. Locks that wait for the count of one primitive proceed in the order that they reached the bank, and a later lock of that primitive waits behind them even when a release has lowered the count.
    * - fill of a primitive against reads of others
      - reads of held primitives go ahead, delayed by at most one cycle per fill write.
    * - waiting request against a new request

@@ -150,6 +150,7 @@ hit on a valid entry, set has no victim waiter                                  
 plain read or release that hits, set has victim waiters                            as above
 lock that hits, set has victim waiters                                             parks as a victim waiter at the tail of its set's FIFO, and does not protect its entry
 lock that would raise a count above 63, set has no victim waiter                   parks as a count waiter of that entry, behind its other count waiters
+lock that hits an entry with count waiters, set has no victim waiter               as above, whatever the count
 hit on a pending or pending-sent entry                                             parks as a fill waiter of that entry
 miss, set has victim waiters                                                       parks as a victim waiter
 miss with a victim                                                                 the way becomes pending with the new tag and count zero, a fill request is queued, and the request parks as a fill waiter
@@ -177,11 +178,14 @@ The count waiters of one entry proceed in the order in which they became count w
 They are linked in arrival order through the slots' link fields, which victim waiters use for their FIFOs, and a new count waiter is linked behind the last.
 A release that lowers the entry's count makes only the first count waiter ready, and it then replays as a fill waiter does.
 When that replay takes the count and leaves it below 63, the next count waiter becomes the first and is made ready in the same cycle.
-A count waiter whose replay finds count 63 again, because a new request took the count first, keeps its slot and its place.
+
+A lock that hits an entry with count waiters becomes a count waiter behind them, whatever the count, unless it is the replay of a fill or count waiter.
+A new lock that reaches the bank between a release and the first count waiter's replay therefore waits behind the count waiters and cannot take the count that the release freed.
+The same holds for a victim waiter whose retry hits such an entry, which leaves its FIFO as it does at count 63.
 A new lock that becomes a count waiter reached the bank after every count waiter of its entry, and so did a victim waiter, because while it waited in the FIFO every lock of its set that hit parked behind it.
-A fill waiter does not find count 63 while the launcher keeps launcher rule 4, because every lock that can take the count before its replay was requested with it by waves that have not launched.
-Count waiters therefore proceed in the order that their requests reached the bank.
-The first of them can still be passed, after each release, by up to two new locks of its primitive that reach the bank in the cycles before its replay, as for any waiting request.
+A fill waiter is never held by count waiters and does not find count 63 while the launcher keeps launcher rule 4, because every lock that can take the count before its replay was requested with it by waves that have not launched.
+Count waiters therefore take the count in the order that their requests reached the bank, and no later lock of their primitive takes it ahead of them.
+A count waiter whose replay finds count 63 would keep its slot and its place, but these rules leave no lock that can take the count between a release and that replay.
 
 A set is marked changed by every tag-stage write to it and by an invalidate.
 Only the head of a set's FIFO retries, and only after its set has been marked changed since its last try.
@@ -190,7 +194,7 @@ The replay for the next cycle is selected one cycle ahead from registered state,
 A selected replay that loses its slot to a fill write or an invalidate goes in the next free slot.
 Selection and issue are both registered, so a waiting request reaches the tag stage at the earliest three cycles after the operation that let it proceed.
 New requests can take the tag stage in the two cycles between, and from then on only fill writes, an invalidate and other replays go ahead of it.
-At most two new requests therefore pass a waiting request that can proceed.
+At most two new requests therefore pass a waiting request that can proceed, and a new lock never passes a count waiter of its entry, because it parks behind it.
 Ready fill and count waiters go first, lowest queue slot first, then the heads of the victim FIFOs, lowest set first.
 A replaying fill or count waiter always finds its entry valid, and it is never held back by its set's victim waiters.
 
@@ -658,7 +662,7 @@ The message model covers waves, one bank set and the primitive ring, and treats 
 The pipeline model steps the bank cycle by cycle through its input buffer, tag stage, miss queue, replay selection, fill writes and return queue, with only the stalls and bypasses stated here.
 Both run at one set of two ways with three primitives and a lock limit of 2, with launcher rules 3 and 4 scaled to those sizes.
 They check that a locked or referenced entry is never evicted, that every line carries its own primitive's data, that every request returns once, and that every wave drains once new work stops, while the launcher keeps its rules.
-The pipeline model also checks that the count waiters of one entry take the count in the order that their requests reached the bank.
+The pipeline model also checks that the count waiters of one entry take the count in the order that their requests reached the bank, and that no lock takes the count while a lock of its primitive that reached the bank earlier waits for it.
 Resets, the hash, more than one bank and the register ring are not modelled, and starvation cannot be stated in rumur, so the starvation case is left to the testbench.
 
 The models settled these points, which the sections above state:
@@ -670,6 +674,7 @@ The models settled these points, which the sections above state:
 * A replaying fill or count waiter is never held back by victim waiters, even when it raises a count, and one whose replay would pass the lock limit stays a count waiter of its entry.
 * When the head of a set's victim FIFO leaves, the next waiter retries without waiting for another change.
 * Only the first count waiter of an entry is made ready by a release, and the next is made ready as soon as the first takes the count with room left, because a second release may have come while the first waited.
+* A lock that hits an entry with count waiters joins them whatever the count, because otherwise a new lock takes the count that a release frees before the first count waiter replays.
 
 Each model's counterexample with a rule switched off is a ``make model`` target that must find it, and the testbench run ``+test=rule_break`` repeats the first one on the block.
 

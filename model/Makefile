@@ -5,7 +5,7 @@ LIMIT ?= 300
 pass := protocol pipeline pipeline_deep
 fail := protocol_ways_off protocol_ways_plan protocol_ways_amended protocol_count_off \
         protocol_limit_off pipeline_ways_amended pipeline_count_off pipeline_order_off \
-        pipeline_chain_off
+        pipeline_chain_off pipeline_pass_off
 
 .PHONY: all $(pass) $(fail)
 
@@ -78,3 +78,6 @@ pipeline_order_off:
 
 pipeline_chain_off:
 	$(call verify,$@,pcache_pipeline.m,stuttering,READY_RULE=1,deadlock)
+
+pipeline_pass_off:
+	$(call verify,$@,pcache_pipeline.m,stuttering,JOIN_RULE=false,lock passed a waiting lock of its primitive)

@@ -20,6 +20,9 @@ const
   -- 1 the first, 2 the first, and the next whenever the first leaves below the limit
   READY_RULE: 2;
 
+  -- a new lock or victim head retry of an entry with count waiters joins them below the limit
+  JOIN_RULE: true;
+
   -- stray releases, invalidates, stale beats, gaps between beats, fill request stalls
   FULL_ENVIRONMENT: true;
   PROGRESS: true;
@@ -402,8 +405,8 @@ begin
   return n;
 end;
 
--- a lock at the count limit waits for a release of its entry and holds the entry meanwhile,
--- behind the count waiters already queued
+-- a lock at the count limit, or one that joins, waits for a release of its entry and holds
+-- the entry meanwhile, behind the count waiters already queued
 procedure park_count(r: request_t; position: queue_count_t; x: way_t; var outcome: outcome_t);
 var rank: queue_count_t;
 begin
@@ -467,7 +470,12 @@ begin
     elsif ways[w].count = MAX_COUNT then
       cover "lock count saturated" true;
       cover "victim head waits for its count" head_retry | QUEUE_SIZE < 3 | LIST_SIZE < 3;
-      cover "replay waits for its count" fill_replay;
+      cover "replay waits for its count" fill_replay | (JOIN_RULE & READY_RULE = 2);
+      park_count(r, position, w, outcome);
+    elsif JOIN_RULE & !fill_replay & count_waiters(w, queue_count) > 0 then
+      cover "lock joins count waiters below the limit" true;
+      cover "victim head joins count waiters below the limit"
+        head_retry | QUEUE_SIZE < 3 | LIST_SIZE < 3;
       park_count(r, position, w, outcome);
     else
       assert "older victim waiter overtaken" head_retry | fill_replay | victim_waiters() = 0;
@@ -526,6 +534,7 @@ var
   next_replay: queue_count_t;
   r: request_t;
   waiter: waiter_rec_t;
+  arrival: queue_count_t;
   head: boolean;
   outcome: outcome_t;
   left: boolean;
@@ -657,6 +666,7 @@ begin
         | exists j: queue_index_t do j < replay_at & queue[j].kind = VICTIM_WAITER end;
     end;
     queue_remove(replay_at);
+    arrival := replay_at;
     if head then
       tag_stage(r, true, false, replay_at, choice, outcome);
       left := outcome = RETURNED;
@@ -671,6 +681,10 @@ begin
       -- unreachable while the launcher keeps the lock count rule
       assert "fill waiter finds its count at the limit"
         waiter.kind != FILL_WAITER | outcome != PARKED_COUNT;
+
+      -- unreachable while only the first count waiter is ready and later locks join behind it
+      assert "ready count waiter finds its count at the limit"
+        !(JOIN_RULE & READY_RULE = 2) | waiter.kind != COUNT_WAITER | outcome != PARKED_COUNT;
 
       if waiter.kind = COUNT_WAITER then
         if left then
@@ -695,9 +709,20 @@ begin
     input_count := input_count - 1;
     undefine input[input_count];
     credit_pulse := true;
+    arrival := queue_count;
     tag_stage(r, false, false, queue_count, choice, outcome);
 
   case OP_IDLE:
+  end;
+
+  -- no lock takes the count ahead of an older count waiter of its primitive
+  if op = OP_REPLAY | op = OP_REQUEST then
+    if r.kind = LOCK & outcome = RETURNED then
+      assert "lock passed a waiting lock of its primitive"
+        forall j: queue_index_t do
+          j >= arrival | queue[j].kind != COUNT_WAITER | queue[j].request.prim != r.prim
+        end;
+    end;
   end;
   tidy();
 
