@@ -2688,6 +2688,195 @@
       fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
   endtask
 
+  // P held at count 63 by launched waves 0 to 31 and a number of locks of P waiting for the count. In each step
+  // of the stream a launched wave releases P and a new wave sends a lock of P one or two cycles later, so that the
+  // new lock reaches the bank before the oldest waiter can replay. Each new wave sends two locks, one a step, and
+  // the next step follows 10 to 40 cycles after a lock returns. Every lock that waited when the stream began must
+  // return while the stream runs, oldest first and ahead of the new locks.
+  task automatic count_follow_case(int b, int s, int serial, int waiters, int steps);
+    prim_t  p;
+    int     t[$];
+    int     t_wait[$];
+    int     pending[$];
+    int     pending_wave[$];
+    int     holders[$];
+    int     wave_plan[64];
+    int     wave_back[64];
+    int     back_after[$];
+    int     gaps[3];
+    int     released;
+    int     ticket;
+    int     wave;
+    int     stream_wave;
+    int     sent;
+    int     step;
+    int     gap;
+    int     later_back;
+    int     passed;
+    int     left;
+    int     waited;
+    int     still;
+    bit     streaming;
+    bit     stopped;
+    longint started;
+    longint stream_cycles;
+    string  first_pass;
+    string  seen;
+    string  names;
+    string  where;
+    p = prim_at(b, s, serial);
+    names = waiters == 1 ? "lock" : "locks";
+    where = $sformatf("count_wait: bank %0d set %0d, %0d %s waiting at count 63 against a new lock just after each release",
+                      b, s, waiters, names);
+    foreach (wave_plan[w]) begin
+      wave_plan[w] = 0;
+      wave_back[w] = 0;
+    end
+
+    // 63 locks from waves 0 to 31, two each and one for wave 31
+    for (int k = 0; k < MAX_COUNT; k++) begin
+      t.push_back(lock(k % 2, k / 2, p, k % 8));
+      holders.push_back(k / 2);
+    end
+    wait_all(t, 3000, "lock of P towards count 63");
+    if (model.get_count(p) != MAX_COUNT)
+      fail($sformatf("%s: P at count %0d", where, model.get_count(p)));
+
+    // the waiting locks, one wave each, 3 to 6 cycles apart
+    for (int i = 0; i < waiters; i++) begin
+      wave = 32 + i;
+      ticket = lock($urandom_range(1, 0), wave, p, i % 8);
+      t_wait.push_back(ticket);
+      back_after.push_back(0);
+      pending.push_back(ticket);
+      pending_wave.push_back(wave);
+      wave_plan[wave] = 1;
+      wait_ports();
+      cycles($urandom_range(5, 2));
+    end
+    cycles(60);
+    foreach (t_wait[i])
+      if (model.ticket_done(t_wait[i]))
+        fail($sformatf("%s: the lock of P by wave %0d returned at count 63", where, 32 + i));
+
+    // a release a step, followed in the stream by a new lock; after the stream, releases alone until no lock waits
+    started = core_cycle;
+    stream_cycles = 0;
+    stream_wave = -1;
+    sent = 2;
+    step = 0;
+    gaps = '{0, 0, 0};
+    later_back = 0;
+    passed = 0;
+    first_pass = "";
+    stopped = 1'b0;
+    while (!stopped || pending.size() > 0) begin
+      streaming = !stopped;
+      if (holders.size() == 0) begin
+        fail($sformatf("%s: no launched wave holds a lock of P at step %0d", where, step));
+        break;
+      end
+      released = unlock($urandom_range(1, 0), holders.pop_front(), p, 0);
+      if (streaming) begin
+        cycles($urandom_range(2, 1));
+        if (sent == 2) begin
+          stream_wave = -1;
+          for (int w = 0; w < 64 && stream_wave < 0; w++)
+            if (rules.wave_free(6'(w)) && !(w inside {pending_wave}))
+              stream_wave = w;
+          if (stream_wave < 0) begin
+            fail($sformatf("%s: no free wave at step %0d", where, step));
+            break;
+          end
+          sent = 0;
+          wave_plan[stream_wave] = 2;
+          wave_back[stream_wave] = 0;
+          declared[stream_wave] = '{ask(stream_wave, p, 0, 1'b1), ask(stream_wave, p, 1, 1'b1)};
+        end
+        ticket = lock($urandom_range(1, 0), stream_wave, p, sent);
+        pending.push_back(ticket);
+        pending_wave.push_back(stream_wave);
+        sent++;
+        wait_ports();
+        gap = int'(model.ticket_transfer[ticket] - model.ticket_transfer[released]);
+        gaps[gap == 1 || gap == 2 ? gap : 0]++;
+      end
+
+      // one lock of P returns after each release
+      left = pending.size();
+      waited = 0;
+      while (pending.size() == left && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+        for (int i = 0; i < pending.size(); i++) begin
+          if (!model.ticket_done(pending[i]))
+            continue;
+          if (i > 0) begin
+            passed++;
+            if (first_pass == "")
+              first_pass = $sformatf("the lock of wave %0d, transferred at cycle %0d, returned at cycle %0d while the lock of wave %0d, transferred at cycle %0d, waited",
+                                     pending_wave[i], model.ticket_transfer[pending[i]], model.ticket_return[pending[i]],
+                                     pending_wave[0], model.ticket_transfer[pending[0]]);
+          end
+          if (!stopped && !(pending[i] inside {t_wait}))
+            later_back++;
+          foreach (t_wait[j])
+            if (t_wait[j] == pending[i])
+              back_after[j] = step + 1;
+          wave = pending_wave[i];
+          wave_back[wave]++;
+          if (wave_back[wave] == wave_plan[wave])
+            for (int k = 0; k < wave_plan[wave]; k++)
+              holders.push_back(wave);
+          pending.delete(i);
+          pending_wave.delete(i);
+          i--;
+        end
+      end
+      if (pending.size() == left) begin
+        fail($sformatf("%s: no lock of P returned within 200 cycles of release %0d", where, step + 1));
+        break;
+      end
+      step++;
+
+      // every lock that waited when the stream began is back by its end
+      if (!stopped && step >= steps && sent == 2) begin
+        stopped = 1'b1;
+        stream_cycles = core_cycle - started;
+        still = 0;
+        names = "";
+        foreach (t_wait[i])
+          if (!model.ticket_done(t_wait[i])) begin
+            still++;
+            names = {names, $sformatf(" %0d", 32 + i)};
+          end
+        if (still > 0)
+          fail($sformatf("%s: %0d of the %0d locks of P that waited when the stream began still waited when it stopped (waves%s), after %0d releases of P in %0d cycles, each followed one or two cycles later by a new lock of P, of which %0d returned, where a lock at count 63 waits only until a release lowers the count and locks that wait for the count of one primitive proceed in the order that they reached the bank",
+                         where, still, waiters, names, step, stream_cycles, later_back));
+      end
+      cycles(streaming ? $urandom_range(40, 10) : 10);
+    end
+
+    seen = "";
+    foreach (back_after[i])
+      seen = {seen, back_after[i] > 0 ? $sformatf(" %0d", back_after[i]) : " -"};
+    $display("%s: %0d steps in %0d cycles, new lock 1 cycle after its release in %0d and 2 cycles in %0d, %0d later locks of P returned in the stream, %0d releases after it; each waiting lock returned after release:%s",
+             where, steps, stream_cycles, gaps[1], gaps[2], later_back, step - steps, seen);
+    if (gaps[0] > 0)
+      fail($sformatf("%s: in %0d steps the new lock did not follow its release by one or two cycles", where, gaps[0]));
+    if (passed > 0)
+      fail($sformatf("%s: %0d locks of P returned while an older lock of P waited for the count (first: %s), where locks that wait for the count of one primitive proceed in the order that they reached the bank",
+                     where, passed, first_pass));
+
+    // every lock of P released
+    t.delete();
+    while (holders.size() > 0)
+      t.push_back(unlock($urandom_range(1, 0), holders.pop_front(), p, 0));
+    wait_all(t, 3000, "release");
+    if (model.get_count(p) != 0)
+      fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
+  endtask
+
   task automatic test_count_wait();
     cycle_limit = core_cycle + 90000;
     count_case(2, 5, 31000);
@@ -2705,6 +2894,9 @@
       count_roll_case(b, (5 * b + 2) % SETS, 31300 + 2 * b);
     for (int b = 0; b < BANKS; b++)
       count_slot_case(b, (7 * b + 3) % SETS, 31400 + 4 * b);
+    count_follow_case(2, 1, 31500, 1, 24);
+    count_follow_case(5, 6, 31510, 3, 28);
+    count_follow_case(7, 4, 31520, 5, 32);
     check_counters("after count 63 waits");
   endtask
 
