@@ -2539,8 +2539,9 @@
 
   // P held at count 63 by launched waves while fill waiters of R from another set of the bank hold the lowest
   // miss-queue slots. The lock of wave 32 waits in slot 11 and, once R is back, the lock of wave 33 in slot 0.
-  // Then the locks of waves 34 and 35 wait in slots 9 and 10, and a new lock of P sent just after a release can
-  // take the count before the lock of wave 34 replays. Each release must return the oldest waiting lock.
+  // Then the locks of waves 34 and 35 wait in slots 9 and 10, and a new lock of wave 36 is sent two cycles after
+  // a release, before the lock of wave 34 can replay. Each release must return the oldest waiting lock, and the
+  // new lock must wait behind every one of them.
   task automatic count_slot_case(int b, int s, int serial);
     prim_t  p;
     prim_t  r;
@@ -2550,10 +2551,10 @@
     int     waiting[$];
     int     waiting_wave[$];
     int     t_new;
+    int     released;
     int     returned;
     int     waited;
     int     rounds;
-    bit     passed;
     bit     stop;
     string  seen;
     string  where;
@@ -2615,11 +2616,10 @@
         end
 
       // a release of P a round, the first of the second phase with a new lock of P behind it
-      passed = 1'b0;
       while (waiting.size() > 0 && !stop) begin
         t_new = -1;
-        if (phase == 1 && !passed && waiting_wave[waiting.size() - 1] != 36) begin
-          void'(unlock(0, holders.pop_front(), p, 0));
+        if (phase == 1 && waiting_wave[waiting.size() - 1] != 36) begin
+          released = unlock(0, holders.pop_front(), p, 0);
           cycles(2);
           t_new = lock(1, 36, p, 2);
         end else
@@ -2639,9 +2639,12 @@
         cycles(10);
 
         if (returned == waiting.size()) begin
-          passed = 1'b1;
+          fail($sformatf("%s: the new lock of P by wave %0d, transferred %0d cycles after release %0d of P, returned while the lock of wave %0d and %0d more waited for the count, where a later lock of a primitive waits behind the locks that wait for its count even when a release has lowered the count",
+                         where, 36, int'(model.ticket_transfer[t_new] - model.ticket_transfer[released]), rounds,
+                         waiting_wave[0], waiting.size() - 1));
           holders.push_back(36);
-          seen = {seen, " new"};
+          seen = {seen, " 36"};
+          stop = 1'b1;
         end else if (returned >= 0 && t_new >= 0) begin
           waiting.push_back(t_new);
           waiting_wave.push_back(36);
