@@ -304,6 +304,32 @@ proc setup_ends {slack_max} {
   return $ends
 }
 
+# repair_design stops with RSZ-3006 when it would buffer in front of an untouched cell (seen on a
+# scan enable net into a return lane's clock gate on run make-signoff-eighth), so the other input
+# nets of those cells are held out of the repairs below. The long-wire split above still reaches
+# them.
+set side_nets [dict create]
+dict for {name -} $trunk_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {[$pin isInputSignal] && $net ne "NULL" && ![$net isDoNotTouch] && ![dict exists $trunk_nets [$net getName]]} {
+        dict set side_nets [$net getName] $net
+      }
+    }
+  }
+}
+dict for {- net} $side_nets {
+  $net setDoNotTouch 1
+}
+if {$held_chains ne ""} {
+  puts "fix: [dict size $side_nets] other input nets of the untouched cells held out of the repair"
+}
+
 # slew first, then setup, then hold in both modes. The clock tree stays as built.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 restore $block $spef $pins_before $before "slew repair"
@@ -453,6 +479,9 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $trunk_nets [$net getName]]} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+dict for {- net} $side_nets {
+  $net setDoNotTouch 0
 }
 if {$::env(TRUNKS) eq "drawn"} {
   if {$held_chains ne ""} {
