@@ -2880,6 +2880,88 @@
       fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
   endtask
 
+  // P held at count 63 and three more primitives of its set locked by launched waves, so that a miss of Q waits
+  // for a way and a new lock of P parks behind it as a victim waiter. Once every request is back and every lock
+  // is released, the set must take four new primitives, so no way may stay held for the lock that waited.
+  task automatic count_victim_case(int b, int s, int serial);
+    prim_t p;
+    prim_t q;
+    prim_t a[WAYS];
+    prim_t n[WAYS];
+    int    t[$];
+    int    t_n[WAYS];
+    int    t_q;
+    int    t_wait;
+    string where;
+    p = prim_at(b, s, serial);
+    q = prim_at(b, s, serial + WAYS);
+    for (int w = 1; w < WAYS; w++)
+      a[w] = prim_at(b, s, serial + w);
+    foreach (n[w])
+      n[w] = prim_at(b, s, serial + WAYS + 1 + w);
+    where = $sformatf("count_wait: bank %0d set %0d, a lock of P at count 63 behind a request that waits for a way",
+                      b, s);
+
+    // waves 0 to 31 lock P 63 times, wave 32 the other three ways
+    for (int k = 0; k < MAX_COUNT; k++)
+      t.push_back(lock(k % 2, k / 2, p, k % 8));
+    for (int w = 1; w < WAYS; w++)
+      t.push_back(lock(w % 2, 32, a[w], 0));
+    wait_all(t, 3000, "lock of a full set");
+    if (model.get_count(p) != MAX_COUNT)
+      fail($sformatf("%s: P at count %0d", where, model.get_count(p)));
+
+    // the miss of Q, then the lock of P behind it
+    t_q = read(0, 33, q, 1);
+    wait_ports();
+    cycles(20);
+    t_wait = lock(1, 34, p, 2);
+    wait_ports();
+    cycles(40);
+    if (model.ticket_done(t_q) || fetches_of(q) != 0)
+      fail($sformatf("%s: the read of Q returned or was fetched while every way of its set is locked", where));
+    if (model.ticket_done(t_wait))
+      fail($sformatf("%s: the lock of P returned at count 63", where));
+
+    // a freed way for Q, then a release of P for the waiting lock
+    wait_ticket(unlock(1, 32, a[1], 0), 30, "release of a locked way");
+    wait_ticket(t_q, 400, "read of Q after a way was freed");
+    cycles(20);
+    if (model.ticket_done(t_wait))
+      fail($sformatf("%s: the lock of P returned at count 63 once Q had its way", where));
+    wait_ticket(unlock(0, 0, p, 0), 30, "release of P");
+    wait_ticket(t_wait, 200, "lock of P at count 63 after a release");
+
+    // every lock released
+    t.delete();
+    for (int k = 1; k < MAX_COUNT; k++)
+      t.push_back(unlock(k % 2, k / 2, p, k % 8));
+    for (int w = 2; w < WAYS; w++)
+      t.push_back(unlock(w % 2, 32, a[w], 0));
+    if (model.ticket_done(t_wait))
+      t.push_back(unlock(1, 34, p, 2));
+    wait_all(t, 3000, "release");
+    if (model.get_count(p) != 0)
+      fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
+
+    // four new primitives take every way, that of P included
+    foreach (n[w])
+      t_n[w] = lock(w % 2, 35, n[w], 0);
+    foreach (n[w]) begin
+      wait_ticket(t_n[w], 600, "lock of a new primitive");
+      if (!model.ticket_done(t_n[w]))
+        fail($sformatf("%s: the lock of a new primitive %0d of the set did not return within 600 cycles while every way held count zero and no request waited, where a way with count zero and no waiting request can be a victim",
+                       where, w));
+      else if (fetches_of(n[w]) != 1)
+        fail($sformatf("%s: new primitive %0d fetched %0d times, expected once", where, w, fetches_of(n[w])));
+    end
+    t.delete();
+    foreach (n[w])
+      if (model.ticket_done(t_n[w]))
+        t.push_back(unlock(w % 2, 35, n[w], 0));
+    wait_all(t, 100, "release");
+  endtask
+
   task automatic test_count_wait();
     cycle_limit = core_cycle + 90000;
     count_case(2, 5, 31000);
@@ -2900,6 +2982,7 @@
     count_follow_case(2, 1, 31500, 1, 24);
     count_follow_case(5, 6, 31510, 3, 28);
     count_follow_case(7, 4, 31520, 5, 32);
+    count_victim_case(3, 5, 31600);
     check_counters("after count 63 waits");
   endtask
 
