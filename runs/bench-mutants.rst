@@ -126,3 +126,29 @@ bank 107  the release term of the same write stuck at 1          survives, not s
 The draw's runs start every flop at one (``+verilator+rand+reset+1``) and repeat at random values; from a start at one, slot 11's first flag begins set and the roll case passes with mutant 108, while from a start at zero it fails.
 Mutant 109, on a copy of the RTL, also makes the replay run repeat one victim waiter's return every few cycles while two waiters behind it never return.
 With both cases, ``signoff run signoff/pcache_bank.toml --only lock,design,bench,coverage,mutants`` on ``aea1bfb`` caught 27 of 30 (one proved equivalent, one set aside by the tool's rule) and 18 of 20, with mutants 4, 11, 14, 104 and 107 surviving, and coverage at 100%.
+
+Later locks behind count waiters
+--------------------------------
+
+The repair that parks a later lock of a primitive behind its count waiters (``e70f6a7``) came with the locks run's follow case: 1, 3 or 5 locks wait at count 63 while each release of their primitive is followed one or two cycles later by a new lock of it.
+On ``cb32adf`` the case fails in all three set-ups, with every waiting lock still waiting when the stream stops and 24 to 32 new locks returned ahead of them, and the slot case, which had accepted a new lock sent two cycles after a release returning first, now fails there too.
+On the repaired RTL ``make function`` caught 27 of 30 (one proved equivalent) and 19 of 20, with the top draw's survivors 8, 22, 25 and 95 as listed above, and coverage stayed at 100%.
+The bank's sign-off in run ``make-signoff-eighth`` (testbench of ``1b33a8b``) caught 27 of 30 (two set aside by the tool's rule) and 18 of 20, with survivors 4, 11, 14, 104 and 107.
+
+========  =====================================================  ==========================================================================
+Draw      Mutant                                                 Fate
+========  =====================================================  ==========================================================================
+bank 104  the lock term of a valid entry's hit write stuck at 1  caught on a copy of the RTL with the term set to 1 in every entry by the
+          (control draw)                                         locks run's victim case (``da6c9e3``): a new lock of P at count 63 that
+                                                                 parks behind a read waiting for a way raises P's waiter count, so P's way
+                                                                 is never evicted and the fourth new primitive of the set never returns;
+                                                                 the draw's mutant is in entry 16 alone (way 2 of set 0), which the case's
+                                                                 first form (P in way 0 of set 5) missed, so the case now puts P in each
+                                                                 of the 32 entries in turn, and the draw catches it in the locks run
+bank 107  the release term of the same write stuck at 1          read as equivalent: a release at count zero then writes the entry with its
+          (control draw)                                         own count and waiter count, since a release is never a replay; not proved
+========  =====================================================  ==========================================================================
+
+With P in every entry, one copy of the RTL with the term set to 1 in a single entry, chosen at run time, failed the locks run for each of the 32 entries, at the case for that entry, and passed with no entry chosen.
+``signoff run signoff/pcache_bank.toml --only lock,design,bench,coverage,mutants`` on that testbench then caught 27 of 30 (two set aside by the tool's rule) and 19 of 20, with survivors 4, 11, 14 and 107, and coverage at 100%.
+The sweep adds 18.3 us to the locks run's simulated time (63.8 us to 82.1 us).

@@ -2880,14 +2880,17 @@
       fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
   endtask
 
-  // P held at count 63 and three more primitives of its set locked by launched waves, so that a miss of Q waits
-  // for a way and a new lock of P parks behind it as a victim waiter. Once every request is back and every lock
-  // is released, the set must take four new primitives, so no way may stay held for the lock that waited.
-  task automatic count_victim_case(int b, int s, int serial);
+  // P held at count 63 in way w of its set and the other three ways locked by launched waves, so that a miss of Q
+  // waits for a way and a new lock of P parks behind it as a victim waiter. Once every request is back and every
+  // lock is released, the set must take four new primitives, so no way may stay held for the lock that waited.
+  // The set must hold no lock and no free way next to a valid one, because the ways below w are locked first and
+  // P must then be given the lowest way left.
+  task automatic count_victim_case(int b, int s, int w, int serial);
     prim_t p;
     prim_t q;
     prim_t a[WAYS];
     prim_t n[WAYS];
+    int    a_wave[WAYS];
     int    t[$];
     int    t_n[WAYS];
     int    t_q;
@@ -2895,38 +2898,44 @@
     string where;
     p = prim_at(b, s, serial);
     q = prim_at(b, s, serial + WAYS);
-    for (int w = 1; w < WAYS; w++)
-      a[w] = prim_at(b, s, serial + w);
-    foreach (n[w])
-      n[w] = prim_at(b, s, serial + WAYS + 1 + w);
-    where = $sformatf("count_wait: bank %0d set %0d, a lock of P at count 63 behind a request that waits for a way",
-                      b, s);
+    for (int i = 1; i < WAYS; i++)
+      a[i] = prim_at(b, s, serial + i);
+    foreach (n[i])
+      n[i] = prim_at(b, s, serial + WAYS + 1 + i);
+    where = $sformatf("count_wait: bank %0d set %0d way %0d, a lock of P at count 63 behind a request that waits for a way",
+                      b, s, w);
 
-    // waves 0 to 31 lock P 63 times, wave 32 the other three ways
+    // wave 36 locks the ways below w, then waves 0 to 31 lock P 63 times and wave 32 the ways above
+    for (int i = 1; i < WAYS; i++)
+      a_wave[i] = i <= w ? 36 : 32;
+    for (int i = 1; i <= w; i++)
+      t.push_back(lock(i % 2, 36, a[i], 0));
+    wait_all(t, 600, "lock of a way below P");
+    t.delete();
     for (int k = 0; k < MAX_COUNT; k++)
       t.push_back(lock(k % 2, k / 2, p, k % 8));
-    for (int w = 1; w < WAYS; w++)
-      t.push_back(lock(w % 2, 32, a[w], 0));
+    for (int i = w + 1; i < WAYS; i++)
+      t.push_back(lock(i % 2, 32, a[i], 0));
     wait_all(t, 3000, "lock of a full set");
     if (model.get_count(p) != MAX_COUNT)
       fail($sformatf("%s: P at count %0d", where, model.get_count(p)));
 
-    // the miss of Q, then the lock of P behind it
+    // the miss of Q, then the lock of P behind it, each given past the hit latency to reach its tag stage
     t_q = read(0, 33, q, 1);
     wait_ports();
-    cycles(20);
+    cycles(HIT_LATENCY_LIMIT + 1);
     t_wait = lock(1, 34, p, 2);
     wait_ports();
-    cycles(40);
+    cycles(HIT_LATENCY_LIMIT + 4);
     if (model.ticket_done(t_q) || fetches_of(q) != 0)
       fail($sformatf("%s: the read of Q returned or was fetched while every way of its set is locked", where));
     if (model.ticket_done(t_wait))
       fail($sformatf("%s: the lock of P returned at count 63", where));
 
     // a freed way for Q, then a release of P for the waiting lock
-    wait_ticket(unlock(1, 32, a[1], 0), 30, "release of a locked way");
+    wait_ticket(unlock(1, a_wave[1], a[1], 0), 30, "release of a locked way");
     wait_ticket(t_q, 400, "read of Q after a way was freed");
-    cycles(20);
+    cycles(HIT_LATENCY_LIMIT + 4);
     if (model.ticket_done(t_wait))
       fail($sformatf("%s: the lock of P returned at count 63 once Q had its way", where));
     wait_ticket(unlock(0, 0, p, 0), 30, "release of P");
@@ -2936,8 +2945,8 @@
     t.delete();
     for (int k = 1; k < MAX_COUNT; k++)
       t.push_back(unlock(k % 2, k / 2, p, k % 8));
-    for (int w = 2; w < WAYS; w++)
-      t.push_back(unlock(w % 2, 32, a[w], 0));
+    for (int i = 2; i < WAYS; i++)
+      t.push_back(unlock(i % 2, a_wave[i], a[i], 0));
     if (model.ticket_done(t_wait))
       t.push_back(unlock(1, 34, p, 2));
     wait_all(t, 3000, "release");
@@ -2945,21 +2954,46 @@
       fail($sformatf("%s: P at count %0d after every release", where, model.get_count(p)));
 
     // four new primitives take every way, that of P included
-    foreach (n[w])
-      t_n[w] = lock(w % 2, 35, n[w], 0);
-    foreach (n[w]) begin
-      wait_ticket(t_n[w], 600, "lock of a new primitive");
-      if (!model.ticket_done(t_n[w]))
+    foreach (n[i])
+      t_n[i] = lock(i % 2, 35, n[i], 0);
+    foreach (n[i]) begin
+      wait_ticket(t_n[i], 600, "lock of a new primitive");
+      if (!model.ticket_done(t_n[i]))
         fail($sformatf("%s: the lock of a new primitive %0d of the set did not return within 600 cycles while every way held count zero and no request waited, where a way with count zero and no waiting request can be a victim",
-                       where, w));
-      else if (fetches_of(n[w]) != 1)
-        fail($sformatf("%s: new primitive %0d fetched %0d times, expected once", where, w, fetches_of(n[w])));
+                       where, i));
+      else if (fetches_of(n[i]) != 1)
+        fail($sformatf("%s: new primitive %0d fetched %0d times, expected once", where, i, fetches_of(n[i])));
     end
     t.delete();
-    foreach (n[w])
-      if (model.ticket_done(t_n[w]))
-        t.push_back(unlock(w % 2, 35, n[w], 0));
+    foreach (n[i])
+      if (model.ticket_done(t_n[i]))
+        t.push_back(unlock(i % 2, 35, n[i], 0));
     wait_all(t, 100, "release");
+  endtask
+
+  // P in every way of every set, one set per bank. Four reads of new primitives first fill every way of the set
+  // with a valid entry at count zero, so that the ways are taken from the lowest up, and every case leaves its set
+  // that way again. The sweep stops at the first failure, because a way left held would move P in every later case
+  // of its set.
+  task automatic count_victim_sweep(int serial);
+    int b;
+    int failures;
+    int t[$];
+    for (int s = 0; s < SETS; s++) begin
+      b = (3 * s + 2) % BANKS;
+      t.delete();
+      for (int i = 0; i < WAYS; i++)
+        t.push_back(read(i % 2, 37, prim_at(b, s, serial + 40 * s + i), i));
+      wait_all(t, 600, "read of a new primitive");
+      for (int w = 0; w < WAYS; w++) begin
+        failures = model.failures;
+        count_victim_case(b, s, w, serial + 40 * s + WAYS + 9 * w);
+        if (model.failures != failures) begin
+          note($sformatf("count_wait: victim sweep stopped after bank %0d set %0d way %0d", b, s, w));
+          return;
+        end
+      end
+    end
   endtask
 
   task automatic test_count_wait();
@@ -2982,7 +3016,7 @@
     count_follow_case(2, 1, 31500, 1, 24);
     count_follow_case(5, 6, 31510, 3, 28);
     count_follow_case(7, 4, 31520, 5, 32);
-    count_victim_case(3, 5, 31600);
+    count_victim_sweep(31600);
     check_counters("after count 63 waits");
   endtask
 
