@@ -642,7 +642,7 @@ Run                     Traffic and checks
 ======================  ==================
 ``+test=workload``      sustained two requests a cycle over a working set that fits after warm-up, with locks, releases and plain reads. Prints ``FIGURE return_gbps`` (steady-state peak, 768 expected) and gives the activity for power.
 ``+test=latency``       single hits on idle banks and ports, from both ports to every bank. Prints ``FIGURE hit_latency_cycles`` (8, limit 9). After a core reset, reads of a held primitive against a fill take at most 9 cycles, and a stream of one read in two cycles through a fill is back at 8 cycles once the fill writes are past.
-``+test=locks``         lock and release sequences, all four ways of a set locked, counts up to 63 and a lock at 63. No locked entry is evicted, a fully locked set stalls its misses and resumes after a release. After a core reset, a lock waiting at count 63 holds up no miss and no lock hit of another primitive of its set, and 2 to 11 locks waiting at count 63 all return, in the order that they reached the bank, while a stream of new locks of their primitive comes in step with its releases. With 1, 3 and 5 locks waiting at count 63 and a new lock of their primitive one or two cycles after each release, the waiting locks return after the first releases and ahead of every new lock.
+``+test=locks``         lock and release sequences, all four ways of a set locked, counts up to 63 and a lock at 63. No locked entry is evicted, a fully locked set stalls its misses and resumes after a release. After a core reset, a lock waiting at count 63 holds up no miss and no lock hit of another primitive of its set, and 2 to 11 locks waiting at count 63 all return, in the order that they reached the bank, while a stream of new locks of their primitive comes in step with its releases. With 1, 3 and 5 locks waiting at count 63 and a new lock of their primitive one or two cycles after each release, the waiting locks return after the first releases and ahead of every new lock. A lock of P at count 63 that waits behind a request for a way, with P in each of a bank's 32 entries in turn, leaves P's way free to be evicted once every lock is released.
 ``+test=replay``        fill waiters that overtake victim waiters, victim waiters in age order, lock hits behind victim waiters, and every counterexample of the protocol models.
 ``+test=conflict``      both ports aimed at one bank while fills and replays take its pipeline and its credits run out. Every request returns once.
 ``+test=invalidate``    invalidates during traffic with fills outstanding, back to back. Only free ways are removed and no line of another primitive is returned.

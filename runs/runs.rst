@@ -50,6 +50,7 @@ Run                         Level       Stage reached       WNS (ps)   TNS (ps) 
 ``make-signoff-seventh``    bank        routed, ECO, GDS    +15.3      0.0        +6.2      0         0      85.7 x 137.16 um              make-signoff-seventh
 ``make-signoff-seventh``    top         routed, ECO, fix    n/a        n/a        n/a       0         0      458.46 x 352.62 um            make-signoff-seventh
 ``make-signoff-eighth``     bank        routed, ECO, GDS    +14.1      0.0        +8.9      0         0      85.7 x 137.16 um              make-signoff-eighth
+``make-signoff-eighth``     top         routed, fix, GDS    +35.8      0.0        +21.2     0         0      458.46 x 352.62 um            make-signoff-eighth
 ==========================  ==========  ==================  =========  =========  ========  ========  =====  ============================  ==========================
 
 ========================  ==============================================================  ===================
@@ -98,6 +99,7 @@ Sign-off run              Verdict                                               
                           slew judgement among them
 ``make-signoff-seventh``  bank: PASS, 28 checks (with ``--record``) on the repaired RTL;  make-signoff-seventh
                           scan shift passed; top not laid out when the run was stopped
-``make-signoff-eighth``   bank: PASS, 28 checks (with ``--record``); scan shift passed    make-signoff-eighth
+``make-signoff-eighth``   bank: PASS, 28 checks; top: PASS, 29 checks (both with           make-signoff-eighth
+                          ``--record``); every own check passed, flat timing among them
 ========================  ==============================================================  ===================
 

@@ -4,58 +4,61 @@ worsted-pcache is the pixel-launch parameter cache of one GPU shader engine.
 It takes two attribute requests per cycle from the wave launcher, keeps locked primitives in eight hardened banks of six 256x64 SRAMs each, fetches missing primitives over the primitive ring, and returns two 384-bit attribute lines per cycle to the interpolators.
 It is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top level `pcache` around eight copies of the bank `pcache_bank`.
 
-<img src="runs/images/bank-routed-signoff-seventh.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-fix-sixth.png" width="400" alt="routed top">
+<img src="runs/images/bank-routed-signoff-eighth.png" width="200" alt="routed bank"> <img src="runs/images/top-routed-signoff-eighth.png" width="400" alt="routed top">
 
-The pictures show the routed bank of run `make-signoff-seventh` (this commit's RTL) and the routed top of run `top-fix-sixth` (the previous RTL): two columns of three SRAMs in the bank with the logic channel between them and the port edge at the bottom, and eight banks in two rows at the top with the spine between them and the port column on the east edge.
+The pictures show the routed bank and top of run `make-signoff-eighth`: two columns of three SRAMs in the bank with the logic channel between them and the port edge at the bottom, and eight banks in two rows at the top with the spine between them and the port column on the east edge.
 
 ## Status
 
-The RTL of this commit adds a fifth repair to those below: locks that wait for the count of one primitive proceed in the order that they reached the bank (block specification, section Miss queue and replay).
-On this RTL `make function` (lock, design, bench, coverage and mutants) passes, and the four-state check after reset passes.
-Run `make-signoff-seventh` (`runs/make-signoff-seventh.rst`), a `make signoff` from a clean clone of `8d59218` with an empty build folder, laid the repaired bank out: it places at 53.93% utilization against the 52% +- 2% target and gives SIGNOFF PASS with 28 checks (setup +17.7 ps at SS, hold +6.2 ps at FF, with `--record`), and its scan shift through all 9 chains passes.
-The top around the repaired banks had passed its ECO, fix and clock trunk stages when the run was stopped, so it has no finished layout and no sign-off verdict on this RTL, and it stands in `signoff/pending`.
+This commit's RTL differs from release 1.0 by five repairs:
 
-The top's layout, both levels' sign-off verdicts and own-check figures in the rest of this section are those of the previous RTL, commit `9469606`, whose count waiters were all made ready by each release and replayed lowest queue slot first.
-That RTL differs from release 1.0 by four repairs: the miss arbiter keeps round-robin order while the ring holds `prim_req_ready`, a lock waiting at count 63 holds up nothing else in its set, the return network grants a bank from its new `ret_more` output so that a late line loses no second cycle, and the scan shift check reads each level's final database.
-Its layout flow, which this commit keeps, adds three changes found on the new layouts: the bank's tree buffers keep four sites of padding, so that every bank clock trunk is drawn on M5 and M6; the bank's ECO stage also repairs slew and capacitance on the routed wires; and the top's fix stage splits every long wire with an input pin over 270 ps of slew on extracted parasitics, the banks' inputs included, where it split only the scan enable's.
-Its bank layout is that of run `make-signoff-sixth` (`runs/make-signoff-sixth.rst`), and its top's that of run `top-fix-sixth` (`runs/top-fix-sixth.rst`), which built the top again from its fix stage in the same build folder once the split had changed.
-There the bank gives SIGNOFF PASS with 28 checks (setup +9.2 ps at SS, hold +7.8 ps at FF) and the top with 29 (setup +25.8 ps at SS, hold +19.2 ps at FF), both with `--record`.
-The own checks pass on that layout: the scan shift through all 9 + 81 chains on both levels' final databases, the four-state check after reset, padding, reserved tracks, clock trunk layers (0 segments off their layers at both levels), channels, SLVT share and utilization, and flat timing in both modes at SS and FF (setup +30.4 ps, hold +11.1 ps, `core_clk` skew 78.7 ps, insertion up to 555.2 ps and 0 pins over their slew limit).
-No single `make signoff` from a clean clone built that layout: it came from one build folder in parts, each part a `make` that rebuilt the stages whose inputs' content had changed.
-A clean run takes more than 8 hours on this machine (about 8 h 27 min of make wall time to the top's sign-off for `make-signoff-sixth`), so it stands in `signoff/pending`.
-`make views` and `signoff run --release` have not been run on that layout; the last release is release 1.0, whose RTL queued a lock waiting at count 63 in its set's FIFO.
+- the miss arbiter keeps round-robin order while the ring holds `prim_req_ready`;
+- a lock waiting at count 63 holds up no miss and no lock of another primitive in its set;
+- the return network grants a bank from its new `ret_more` output, so that a late line loses no second cycle;
+- the scan shift check reads each level's final database;
+- locks that wait for the count of one primitive take it in the order that they reached the bank, and a later lock of that primitive waits behind them (block specification, section Miss queue and replay).
+
+Its layout flow adds three changes found on the layouts since release 1.0: the bank's tree buffers keep four sites of padding, so that every bank clock trunk is drawn on M5 and M6; the bank's ECO stage also repairs slew and capacitance on the routed wires; and the top's fix stage splits every long wire with an input pin over 270 ps of slew on extracted parasitics, the banks' inputs included.
+The fix stage's second pass, which leaves the drawn trunks' cells untouched, holds the other input nets of those cells out of its repairs.
+
+Run `make-signoff-eighth` (`runs/make-signoff-eighth.rst`) built both levels of this RTL from an empty build folder and gives SIGNOFF PASS at both: the bank with 28 checks (setup +14.3 ps at SS, hold +8.9 ps at FF) and the top with 29 (setup +36.3 ps at SS, hold +21.2 ps at FF), both with `--record`.
+The own checks pass on that layout: the scan shift through all 9 + 81 chains on both levels' final databases, the four-state check after reset, padding, reserved tracks, clock trunk layers, channels, SLVT share and utilization, and flat timing in both modes at SS and FF (setup +30.5 ps, hold +8.9 ps, `core_clk` skew 66.3 ps, insertion up to 540.3 ps and 0 pins over their slew limit).
+The run began as one `make signoff` from a clean clone of `e70f6a7` and stopped in the top's fix stage (RSZ-3006 in its second pass).
+After the mend in `4cc6823`, which changes only that pass, the make's remaining steps resumed from the content-stamped stages, and the fix stage's first pass gave a byte-identical database.
+No single uninterrupted `make signoff` of this commit has therefore run, and that item stays in `signoff/pending`, although the makes took 3 h 48 min of wall time together (3 h 56 min from start to end).
+`make views` and `signoff run --release` have not been run on this layout; the last release is release 1.0, whose RTL queued a lock waiting at count 63 in its set's FIFO.
 
 ## Targets and results
 
-Every figure below is from the layout of the previous RTL (commit `9469606`), the bank of run `make-signoff-sixth` and the top of run `top-fix-sixth`, unless its row names another run or this commit.
+Every figure below is from run `make-signoff-eighth`, the layout of this commit's RTL, unless its row names another run.
 Release 1.0's figures (run `make-signoff-fourth`, one clean `make signoff` of commit `66d92ca` in 3 h 12 min) are in `runs/make-signoff-fourth.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency, uncontended | at most 9 cycles | 8 cycles | sign-off bench of this commit's RTL (`+test=latency`, `make function`) |
-| Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | sign-off bench of this commit's RTL (`+test=workload`, `make function`) |
-| Bank setup slack, routed | 0 ps | +17.7 ps func SS (sign-off; final report +15.3 ps), +878.1 ps shift SS, on this commit's RTL | `make-signoff-seventh` |
-| Bank hold slack, routed | 0 ps | +6.2 ps at FF, +21.1 ps at SS (sign-off), on this commit's RTL | `make-signoff-seventh` |
-| Top setup slack, routed | 0 ps | +25.8 ps func SS through the bank's views (sign-off; final report +25.9 ps), +30.4 ps flat across the hierarchy; shift +869.7 ps (sign-off) | `top-fix-sixth` |
-| Top hold slack, routed | 0 ps | +19.2 ps at FF, +30.3 ps at SS through the bank's views (sign-off); +11.1 ps at FF and +28.0 ps at SS flat | `top-fix-sixth` |
-| Bank utilization at RTL freeze | 52% | 52.0% placed at the freeze (from `bank-route-second`'s cell area); 53.93% placed and 61.9% routed for this commit's RTL (floorplan check, tolerance 2 points) | `bank-route-second`, `make-signoff-sixth`, `make-signoff-seventh` |
-| Channels between banks | at most 12 um | 11.84 um, 0 channels over the limit | `top-fix-sixth` |
-| SLVT share | at most 28% | 6.5% bank, 1.0% top | `make-signoff-seventh`, `top-fix-sixth` |
-| Core clock skew across the hierarchy | at most 100 ps | 78.7 ps at SS, 64.6 ps at FF, flat over 51,128 sinks | `top-fix-sixth` |
-| Core clock insertion across the hierarchy | at most 595 ps at SS | 555.2 ps flat (latest sink, a top register of the return network) | `top-fix-sixth` |
-| Slew across the hierarchy | each pin's Liberty limit | 0 pins over, flat in both modes at SS and FF | `top-fix-sixth` |
-| Static IR drop | 0.8% bank, 1.2% top | 0.353% bank (VDD, 2.47 mV); 0.652% top (VDD, 4.56 mV) | `make-signoff-seventh`, `top-fix-sixth` |
-| Padding violations | 0 | 0 bank, 0 top | `make-signoff-seventh`, `top-fix-sixth` |
-| Reserved M7 track offenders | 0 | 0 bank, 0 top | `make-signoff-seventh`, `top-fix-sixth` |
-| Clock trunk segments off their layers | 0 | 0 bank (252 trunk nets on M5 and M6), 0 top (410 on M6 and M7) | `make-signoff-seventh`, `top-fix-sixth` |
-| Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make function` on this commit's RTL (`runs/bench-mutants.rst`) |
-| Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 on this commit (16 of 20 in the sign-off of `make-signoff-seventh`, before the slot cases) | `signoff run signoff/pcache_bank.toml --only lock,design,bench,coverage,mutants` on this commit (`runs/bench-mutants.rst`) |
-| Line and branch coverage | 90% | 100%, 100% (566 lines, 225 branches) | `make function` on this commit's RTL |
-| Bank count and size | 8 banks; about 22,000 cells a bank, 13,000 at the top and 190,000 placed in all (estimates) | 8 banks: 24,906 cells a bank (this commit's RTL) and 17,684 at the top synthesized, 29,270 a bank and 29,330 at the top after routing; 206,066 placed in all at `make-signoff-first` (seven banks would give 182,996); kept at eight because the requirements fix 48 SRAMs, eight partitions in two rows of four and an eight-way hash | `make-signoff-seventh`, `top-fix-sixth`; placed count from `make-signoff-first`, `top-fix-fifth` |
-| Sign-off | SIGNOFF PASS at both levels | this commit's RTL: bank PASS (28 checks), top not laid out (pending); previous RTL: bank PASS (28 checks), top PASS (29 checks) | `make-signoff-seventh`; `make-signoff-sixth`, `top-fix-sixth` |
-| One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | started for this commit's RTL and stopped after about 4 h 50 min, in the top's route around its drawn clock trunks (pending); release 1.0: 3 h 12 min (11,495 s), both levels PASS, every own check passed | `make-signoff-seventh`; `make-signoff-fourth` (`66d92ca`) |
+| Hit latency, uncontended | at most 9 cycles | 8 cycles | sign-off bench (`+test=latency`) |
+| Return bandwidth, sustained | at least 768 Gb/s | 768 Gb/s | sign-off bench (`+test=workload`) |
+| Bank setup slack, routed | 0 ps | +14.3 ps func SS (sign-off; final report +14.1 ps), +865.7 ps shift SS | `make-signoff-eighth` |
+| Bank hold slack, routed | 0 ps | +8.9 ps at FF, +30.0 ps at SS (sign-off) | `make-signoff-eighth` |
+| Top setup slack, routed | 0 ps | +36.3 ps func SS through the bank's views (sign-off; final report +35.8 ps), +30.5 ps flat across the hierarchy; shift +851.3 ps (sign-off) | `make-signoff-eighth` |
+| Top hold slack, routed | 0 ps | +21.2 ps at FF, +44.4 ps at SS through the bank's views (sign-off); +8.9 ps at FF and +30.5 ps at SS flat | `make-signoff-eighth` |
+| Bank utilization at RTL freeze | 52% | 52.0% placed at the freeze (from `bank-route-second`'s cell area); 53.90% placed and 62.0% routed for this commit's RTL (floorplan check, tolerance 2 points) | `bank-route-second`, `make-signoff-eighth` |
+| Channels between banks | at most 12 um | 11.84 um, 0 channels over the limit | `make-signoff-eighth` |
+| SLVT share | at most 28% | 7.0% bank, 0.8% top | `make-signoff-eighth` |
+| Core clock skew across the hierarchy | at most 100 ps | 66.3 ps at SS, 56.3 ps at FF, flat over 51,640 sinks | `make-signoff-eighth` |
+| Core clock insertion across the hierarchy | at most 595 ps at SS | 540.3 ps flat (latest sink, a top register of the return network) | `make-signoff-eighth` |
+| Slew across the hierarchy | each pin's Liberty limit | 0 pins over, flat in both modes at SS and FF | `make-signoff-eighth` |
+| Static IR drop | 0.8% bank, 1.2% top | 0.352% bank (VDD, 2.46 mV); 0.653% top (VDD, 4.57 mV) | `make-signoff-eighth` |
+| Padding violations | 0 | 0 bank, 0 top | `make-signoff-eighth` |
+| Reserved M7 track offenders | 0 | 0 bank, 0 top | `make-signoff-eighth` |
+| Clock trunk segments off their layers | 0 | 0 bank (253 trunk nets on M5 and M6), 0 top (404 on M6 and M7) | `make-signoff-eighth` |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off of `make-signoff-eighth` and `make function` (`runs/bench-mutants.rst`) |
+| Mutants caught, bank draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 on this commit's testbench; 27 of 30, 18 of 20 in the sign-off of `make-signoff-eighth`, before the victim case reached every entry | `signoff run signoff/pcache_bank.toml --only lock,design,bench,coverage,mutants` (`runs/bench-mutants.rst`) |
+| Line and branch coverage | 90% | 100%, 100% (573 lines, 225 branches) | `make function` |
+| Bank count and size | 8 banks; about 22,000 cells a bank, 13,000 at the top and 190,000 placed in all (estimates) | 8 banks: 24,685 cells a bank and 17,684 at the top synthesized, 29,090 a bank and 29,793 at the top after routing; 206,066 placed in all at `make-signoff-first` (seven banks would give 182,996); kept at eight because the requirements fix 48 SRAMs, eight partitions in two rows of four and an eight-way hash | `make-signoff-eighth`; placed count from `make-signoff-first`, `top-fix-fifth` |
+| Sign-off | SIGNOFF PASS at both levels | bank PASS (28 checks), top PASS (29 checks) | `make-signoff-eighth` |
+| One clean `make signoff` | SIGNOFF PASS at both levels and every own check, within 5 hours | both levels PASS and every own check passed in 3 h 48 min of make wall time from an empty build folder, in two makes around the fix stage's mend (pending: not one uninterrupted make); release 1.0: 3 h 12 min (11,495 s) | `make-signoff-eighth`; `make-signoff-fourth` (`66d92ca`) |
 
-Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each level (written by `signoff run --record`: the bank's by run `make-signoff-seventh` on this commit's RTL, the top's by run `top-fix-sixth` on the previous RTL).
+Runs are described in `runs/runs.rst`, each with the commit that made it, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each level, both written by `signoff run --record` in run `make-signoff-eighth`.
 Figures through the SRAMs rest on their typical-only timing view and are estimates.
 What rests on estimates is listed in the integration notes (Estimates and open items): the SRAM's typical-only view and empty layout, the sampled DRC windows and the kit's missing LVS deck.
 
