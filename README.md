@@ -22,6 +22,7 @@ Its layout flow adds three changes found on the layouts since release 1.0: the b
 The fix stage's second pass, which leaves the drawn trunks' cells untouched, holds the other input nets of those cells out of its repairs.
 
 Run `make-signoff-eighth` (`runs/make-signoff-eighth.rst`) built both levels of this RTL from an empty build folder and gives SIGNOFF PASS at both: the bank with 28 checks (setup +14.3 ps at SS, hold +8.9 ps at FF) and the top with 29 (setup +36.3 ps at SS, hold +21.2 ps at FF), both with `--record`.
+The sign-off runs read the testbench of `1b33a8b` (bank) and `da6c9e3` (top); this commit's testbench also sweeps the victim case over every entry, and `make test` and the bank's mutant draw passed on it.
 The own checks pass on that layout: the scan shift through all 9 + 81 chains on both levels' final databases, the four-state check after reset, padding, reserved tracks, clock trunk layers, channels, SLVT share and utilization, and flat timing in both modes at SS and FF (setup +30.5 ps, hold +8.9 ps, `core_clk` skew 66.3 ps, insertion up to 540.3 ps and 0 pins over their slew limit).
 The run began as one `make signoff` from a clean clone of `e70f6a7` and stopped in the top's fix stage (RSZ-3006 in its second pass).
 After the mend in `4cc6823`, which changes only that pass, the make's remaining steps resumed from the content-stamped stages, and the fix stage's first pass gave a byte-identical database.
